@@ -1,107 +1,270 @@
 Verification
 ============
 
-The block is verified by one self-checking testbench (``tb/pcg_tb.sv``) at its ports. It was written from the
-specification and the interface document, and it checks every descriptor, doorbell and register read against a
-transaction model of the specification (``tb/pcg_model.sv``). Partner models serve the AXI reads from a memory of
-rings and producer indices (``tb/axi_memory_model.sv``), answer the IOMMU (``tb/iommu_model.sv``), take
-descriptors and return credits (``tb/transport_model.sv``), and drive the configuration stream
-(``tb/cfg_master.sv``). The sign-off command builds the bench in Verilator and runs it once for each entry below.
-A run passes when its last line is ``BENCH PASS``.
+The block is verified at its ports by one self-checking testbench, ``pcg_tb`` (``tb/pcg_tb.sv``), written from the
+specification and the Interface document without reference to the RTL. The design stands once in it as ``dut`` with
+its default parameters. Partner models stand on every edge: an AXI memory of rings and producer indices
+(``tb/axi_memory_model.sv``), an IOMMU (``tb/iommu_model.sv``), a transport engine that takes descriptors and
+doorbells and returns credits (``tb/transport_model.sv``) and a configuration source and response sink
+(``tb/cfg_master.sv``). A GPU process in the top writes requests into the rings and advances the producer indices.
+
+Every descriptor, doorbell and configuration response is compared with the transaction model ``pcg_model``
+(``tb/pcg_model.sv``). The model holds the registers, contexts and templates as software wrote them, the rings and
+producer indices in GPU memory, the IOMMU's page table, and the byte map rules. It gives the expected descriptor of
+any request. A scoreboard (``tb/pcg_bench_pkg.sv``) keeps for each queue the next request expected, the range in
+which the block's fetch index must lie, the producer index the block has taken, its credits, and the descriptors not
+yet counted by a doorbell.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench in Verilator (``--binary --timing``) with ``rtl/*.v`` and ``models/*.v`` and runs
+it once for each plusargs entry of ``design.json``, adding ``+period_ns=0.943``. That value sets the ``clk`` period.
+``ref_clk`` runs at 10 ns. A run passes when its last line is ``BENCH PASS``. Every broken rule prints a line
+starting with ``BENCH FAIL`` and the run ends with ``BENCH FAIL`` as its last line. A rule broken many times is
+printed twice and counted. A watchdog ends a run that stops making progress. ``+watch=Q`` prints every index read,
+fetch, descriptor and doorbell of queue ``Q``, and ``+watch_iommu`` every IOMMU request and answer.
+
+The bench writes no file and reads none. All stimulus comes from a fixed seed, so a run repeats exactly. It drives
+``rst_n`` high at time zero and low 1 ns later, and judges no output before that edge, so runs from random
+register states behave the same.
 
 Checks made in every run
 ------------------------
 
-- Each descriptor equals the model's, byte by byte, and descriptors of one queue leave in ring order, each request
-  exactly once.
-- Each doorbell's count and cause follow the doorbell rules, and the counts of a queue add up to its descriptors.
-- Each register, context and template read equals the model's.
-- No handshake output is high while ``rst_n`` is low, and a valid word is held unchanged until it is taken.
-- No index read is issued while the queue has known requests that are not fetched, or while another index read of
-  the queue is in flight.
-- At the end every request has been delivered, doorbells are complete, the block is idle and contexts are exact.
-- A watchdog ends a run that stops making progress.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Check
+   * - Descriptors
+     - Each descriptor equals the model's descriptor of the next request of some queue, all 64 bytes. Descriptors
+       of one queue leave in ring order, each request once. A descriptor for a request that was never fetched fails.
+       Faulting pages give status 1 with the bus address bytes zero.
+   * - Fetches
+     - Each fetch starts at the block's fetch index, carries 1 to 8 requests within one aligned block of
+       ``min(2^RING_LOG2, 128)``, passes neither the producer index taken nor the credits left, and reads only its
+       ring. The beat count fixes the request count to within one, and the next fetch or descriptor fixes the rest.
+   * - Index reads
+     - At most one index read in flight per queue and four in all, none while the queue has known requests that are
+       not fetched, none for an inactive queue, and none closer than ``16 * POLL_INTERVAL`` cycles while that check is
+       armed. Index values are taken by the rule ``(p - fetch index) mod 2^16 <= 2^RING_LOG2``.
+   * - AXI, IOMMU
+     - AR words are 64-byte aligned, size 6, burst INCR, length at most 4, with an ID that is free. No AR while
+       ``CONTROL.DRAIN`` is set or ``CONTROL.ENABLE`` is clear, after 16 cycles of grace. IOMMU requests have zero
+       upper bits and a tag that is not open. At most four requests are open outside an invalidation.
+   * - Credits
+     - Descriptors out on a queue never exceed its configured credits plus the credits returned.
+   * - Doorbells
+     - Upper bits zero, a count of 1 or more and no more than the descriptors not yet counted. A count doorbell
+       carries exactly ``DB_THRESHOLD`` (0 taken as 1). A timeout doorbell carries fewer, only with timeouts on, and
+       only once its first counted descriptor is ``DB_TIMEOUT - 1`` ticks old. A descriptor not covered by a
+       doorbell ``2 * DB_TIMEOUT + 2`` ticks and 611 cycles after it left fails; cycles of ``db_ready`` low add to
+       the limit.
+   * - Configuration
+     - Exactly one response per packet, in order, repeating the opcode and address, with the expected status and
+       number of words and the model's data.
+   * - Handshakes
+     - From the cycle ``rst_n`` falls until its release, every ready and valid output is low. Outside reset a
+       valid word on AR, IOMMU request, descriptor, doorbell and response ports is held unchanged until taken.
+   * - End of run
+     - Every published request is delivered, all credits are back, doorbells are complete (or fewer than the
+       threshold remain with timeouts off), ``STATUS`` reads exactly ``IDLE`` with the sticky bits the model expects
+       under ``CONTROL.DRAIN``, and every context reads back exactly apart from the time of the last index read.
+
+Ticks are the rising edges of ``ref_clk`` after the bench's own copy of the reference reset synchronizer has
+released. The age bounds count them, so the ticks lost in a reference reset are not counted, and one tick is allowed
+for the crossing at the lower bound.
 
 Runs
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 55 30
+   :widths: 14 50 18 18
 
    * - Run (``+test=``)
-     - Stimulus and specific checks
+     - Stimulus and checks of its own
+     - Figures
      - Covers
    * - ``workload``
-     - 16 active queues over both context banks, read latency 100 cycles, batches of requests, all hits after a
-       warm-up, links never stalled. Prints ``FIGURE descriptors_per_kcycle``. Its activity is used for power.
+     - 16 active queues over both context banks (rings of 32 to 1,024 requests), read latency 100 cycles, R beats
+       of different IDs interleaved, ``arready``, ``desc_ready`` and ``db_ready`` always high, batches of 8 to 40
+       requests, credits back within 8 cycles, 48 pages that all hit after a warm-up of 2,000 cycles. The rate is
+       measured over the next 5,000 cycles. Its activity is used for power.
+     - ``descriptors_per_kcycle``, ``workload_iommu_requests_in_window``
      - Throughput; R3, R4
    * - ``single``
-     - one request per fetch, producers advanced one request at a time; prints the rate against the ID bound
+     - 32 queues with one credit each, so that every fetch carries one request, producers advanced one request at
+       a time, latency 100 cycles. Fails if a fetch takes more than one beat.
+     - ``single_fetch_descriptors_per_kcycle``, ``single_fetch_bound_per_kcycle`` (``16 / L``)
      - R3
    * - ``long_latency``
-     - read latency of 300 cycles; prints the rate against ``128 / L``
+     - The workload at a read latency of 300 cycles.
+     - ``long_latency_descriptors_per_kcycle``, ``long_latency_bound_per_kcycle`` (``128 / L``)
      - R4
    * - ``latency``
-     - a lone request must reach ``desc_valid`` at most 8 cycles after its beat; a burst of four is reported
-     - latency bound; R5
+     - Eight lone requests on two queues with warm pages; each must reach ``desc_valid`` at most 8 cycles after its
+       beat is accepted. Then four requests in one fetch.
+     - ``lone_request_latency_cycles``, ``burst_first_latency_cycles``, ``burst_fourth_latency_cycles``
+     - Specification, section Pipeline and latency; R5
    * - ``core_reset``
-     - ``rst_n`` in mid-traffic with every partner reset with the block, a miss held open over the reset, a
-       second reset while a packet is half taken, an access in the first cycle after release, reset values, and the
-       first request after reset missing in the translation cache
-     - R7, R8, R9, S4
+     - ``rst_n`` at a random phase in mid-traffic, with reads and a miss open; every partner is reset with the
+       block. Credit returns driven in reset must be ignored. In the first cycle after release a read of ``ID`` and a
+       credit return are offered. ``STATUS`` reads 0x2 in the sweep and 0x1 after it, every register reads its reset
+       value, a context and template of an idle queue keep their contents, and every page must miss before its first
+       descriptor. A second reset falls inside a register write packet, which must leave no trace.
+     - ``reads_open_at_reset``, ``misses_open_at_reset``
+     - Interface, section Resets; R7, R8, R9, S4
    * - ``ref_reset``
-     - ``ref_rst_n`` alone in mid-traffic: doorbells flush on count only while it is low, timeouts resume after;
-       a count flush in the cycle its timeout expires
-     - resets; doorbell rules
+     - Doorbell timing first: a threshold of 2 and ``DB_TIMEOUT`` 6, a lone descriptor's timeout as the time base,
+       and a second descriptor released from 3 cycles after a first one's expected timeout to 12 cycles ahead of
+       it, one cycle further in each of 16 attempts. Then ``ref_rst_n`` alone for 3 us in mid-traffic: count
+       doorbells must go on, timeouts must wait for ticks, and a configuration read is offered in the first cycle
+       after release. Timeouts must resume.
+     - ``meet_timeout_after_time_base_cycles``, ``meet_attempts``, ``meet_count_cause``,
+       ``count_doorbells_in_ref_reset``, ``timeout_doorbells_in_ref_reset``, ``timeout_doorbells_after_ref_reset``
+     - Interface, sections Doorbell, Meeting requests (count flush and timeout) and Resets
    * - ``index_race``
-     - one queue polled back to back, index beats reordered across IDs, stale indices, the poll interval, and the
-       share of AR transfers taken by index reads while fetches wait
+     - One queue polled back to back, a ring of 32 across the 16-bit wrap, read latency 3 to 60 cycles so that
+       beats reorder across IDs, and 30% of index beats replaced by stale values behind the fetch index or more
+       than a ring ahead. Then ``POLL_INTERVAL`` 4 on eight idle queues with the interval check armed. Then two
+       heavy queues with ``arready`` high one cycle in 24 and twelve queues polling: two index reads within four AR
+       transfers while a fetch waits fail.
+     - ``index_reads_single_queue``, ``stale_index_beats``, ``index_reads_poll_interval_4``,
+       ``ar_transfers_while_fetch_waits``, ``index_share_while_fetch_waits_percent``
      - R1
    * - ``credits``
-     - a credit return every cycle to even-bank queues, configuration writes to active contexts, templates and the
-       byte map in use, returns to an inactive queue across a context write, a credit sum past 255
-     - R2, R10, S5
+     - 16 even-bank queues with 3 to 6 credits and a credit return in every cycle, rotated over the even queues.
+       Whole-context writes to three active queues in mid-traffic, each followed by exactly as many descriptors as
+       the new credits while returns are held. Returns every second cycle to an inactive queue across a write of
+       its context, which must all be kept. A credit sum past 255 held at 255 with ``STATUS.CREDIT_OVERFLOW``.
+       A template and a byte of the map rewritten in use.
+     - none
+     - R2, R10, S5; Interface, section Meeting requests
    * - ``miss``
-     - a miss on one queue with hits on the others, a stale IOMMU tag, the parking limit, two misses on one page,
-       an IOMMU fault giving an error descriptor with status 1 and ``STATUS.IOMMU_FAULT``
+     - A miss on one queue with ten requests held behind it while seven queues hit; the others must send at least
+       100 descriptors while the miss waits and the held queue none. A response with a tag that is not open is
+       dropped. Five queues missing with four requests each must leave exactly four misses open. Two misses on one
+       page. A faulting page gives error descriptors in ring order and ``STATUS.IOMMU_FAULT``.
+     - ``other_queues_descriptors_during_miss``, ``misses_open_at_parking_limit``
      - R6, R7
    * - ``sweep``
-     - ``CONTROL.INVALIDATE`` while a miss is open, answered in the sweep and after it; no descriptor uses the old
-       frame
-     - S1
+     - ``CONTROL.INVALIDATE`` while a miss is open and the page has been remapped: answered in the sweep (while
+       ``STATUS.SWEEP_BUSY`` reads 1), answered after the sweep ahead of the resent request, and answered after the
+       resent request's answer. The request must be sent again no sooner than 254 cycles after the packet, no
+       descriptor may carry the old frame, and every page must miss after the sweep.
+     - ``iommu_requests``
+     - Interface, section Invalidation; S1
    * - ``restart``
-     - a queue stopped with its index read in flight and restarted with a new context two requests on
-     - S2
+     - A queue stopped with its index read held in flight; its context must show the pending bit until the read
+       returns, and the returning index (two requests ahead) must be dropped. The queue is restarted with a new
+       context two requests on and five credits, and must send exactly five descriptors while returns are held.
+     - none
+     - Interface, section Meeting requests (stopping and restarting); S2
    * - ``config``
-     - reset values, reads during the first sweep, packets of the wrong length, unknown opcodes and addresses out
-       of range
-     - configuration packets
+     - Reset values read during the first sweep, every writable field with four patterns, unlisted registers,
+       contexts and templates of queues 0, 1, 128, 254 and 255, unknown opcodes, packets one word short or long,
+       context and template addresses out of range (each must change nothing and set ``STATUS.CONFIG_ERROR``), 24
+       packets back to back with a slow response side, ``CONTROL.DRAIN`` to ``STATUS.IDLE`` with nothing left in
+       flight, ``CONTROL.ENABLE`` clear, and AXI error responses, whose beats are used as returned.
+     - ``axi_error_beats``
+     - Interface, sections Configuration packets and Registers
 
-The counterexamples of the protocol models map to these runs: a slot reused while owned (``workload``, by the end
-checks), a marked fill taken or resent early (``sweep``), a context rewritten with a read pending and a beat for a
-stopped queue (``restart``), a hit overtaking a parked miss (``miss``), a lost configuration write or credit
-return at the fold (``credits``).
+Every run also prints ``FIGURE cycles``.
+
+Reading of the documents
+------------------------
+
+Where the documents leave a choice, the bench takes these readings.
+
+- A doorbell's age is counted in ``ref_clk`` edges after the descriptor left. The lower bound allows one edge for the
+  crossing into the core clock. The upper bound is taken at the ``2 * DB_TIMEOUT + 2``-th edge plus 611 cycles, that
+  is the 600 cycles of the Interface document and one tick.
+- A fetch waits, for the AR share check, while a heavy queue has had a producer index above its fetch index for 32
+  cycles and credits for a full fetch.
+- A template or byte map change is checked per queue: either value is accepted for requests fetched before the
+  write was answered, and once a queue has shown the new value it must keep it.
+- The template read back after a core reset and the time field of a context read are as software wrote them for a
+  queue that was never active. The time field is masked for queues that have run.
 
 Results
 -------
 
-On the RTL of commit a6a8f07 eleven runs pass. One fails and stands as a listed miss in the pending list:
+On the RTL of commit 1e3ad2a, eleven of the twelve runs pass in Verilator 5.046, in 4.9 s together on one thread.
+``miss`` fails, because the four park entries fill with the held queue (design review, R6).
 
-- ``miss``: other queues stall behind a miss when the missing queue has four or more requests in the lookup path,
-  since its requests fill the four park entries (design review, R6).
+.. list-table::
+   :header-rows: 1
 
-In ``index_race`` a fetch counts as waiting once the bench's producer index of a queue has been known for 32
-cycles with credits for a full fetch, and the run fails if two index reads come within four AR transfers while a
-fetch waits.
+   * - Run
+     - Time (s)
+     - Cycles
+     - Figures
+   * - ``workload``
+     - 0.66
+     - 13,023
+     - 500 descriptors per 1,000 cycles; no IOMMU request in the window
+   * - ``single``
+     - 0.32
+     - 10,266
+     - 137 per 1,000 cycles against the ID bound of 160
+   * - ``long_latency``
+     - 0.60
+     - 16,205
+     - 399 per 1,000 cycles against ``128 / L`` = 426
+   * - ``latency``
+     - 0.09
+     - 2,689
+     - lone request 7 cycles; burst of four 7 and 12 cycles
+   * - ``core_reset``
+     - 0.44
+     - 13,269
+     - 3 reads and 1 miss open at the reset
+   * - ``ref_reset``
+     - 0.65
+     - 21,229
+     - 7 of 16 attempts flushed on count; 96 count doorbells in the reference reset; 14 timeouts after it
+   * - ``index_race``
+     - 0.36
+     - 10,736
+     - 25 stale index beats ignored; 26% index share while fetches wait, never two in four transfers
+   * - ``credits``
+     - 0.70
+     - 19,269
+     -
+   * - ``miss``
+     - 0.29
+     - 7,621
+     - fails: other queues stalled behind the miss
+   * - ``sweep``
+     - 0.13
+     - 4,910
+     - 20 IOMMU requests
+   * - ``restart``
+     - 0.13
+     - 4,472
+     -
+   * - ``config``
+     - 0.28
+     - 8,838
+     - 22 error beats
 
-Other checks
-------------
+With one lane the workload's goal is 450 descriptors per 1,000 cycles (specification, section Throughput). The bench
+does not judge the figure; sign-off compares it with the goal. The single-request and long-latency rates are
+reported, not judged.
 
-The four-state reset simulation (``make fourstate``, ``checks/fourstate_tb.v``) runs the RTL from unknown
-registers and memories and fails if a handshake output is unknown after the first edge or high in reset. It is
-seen to fail on ``tests/cases/fourstate_unreset_valid.patch``. The scan shift simulation (``make scan-shift``,
-``checks/scan_shift_tb.v``) shifts a pseudo-random stream through all 17 chains of the placed netlist and is seen
-to fail on a cut chain (``make scan-shift-case``). Both run in CI.
+Not checked
+-----------
 
-Not run yet: mutants, coverage, gate-level runs of the bench under the sign-off command.
+- The exact cycle at which a count flush meets a timeout cannot be seen at the ports. The ``ref_reset`` run moves the
+  second descriptor one cycle at a time across the expected timeout, so one attempt meets it, and every outcome is
+  held to the doorbell rules.
+- Whether a fetch waited when an index read took an AR transfer is estimated from the producer index and credits, as
+  above.
+- Permission bits are given random values and not judged, since the base revision does not read them.
+- The bench has not been run under mutants or coverage by its writer. On the RTL as Yosys reads it, which the
+  mutant check builds, every run failed at the time of writing, also from an all-zero start (``workload``: a second
+  index read in flight for queue 0 at cycle 1,827), while the same bench passes on the RTL in Verilator and on the
+  synthesized netlist from four starts.
