@@ -53,11 +53,11 @@ miss.
    * - R6
      - A miss at the head of dispatch held every other queue for the IOMMU round trip.
      - medium
-     - A miss parks its request and holds only the later requests of its queue, in a park buffer of four entries.
-       Other queues pass only while the missing queue has at most three more requests behind the miss. A fetch of
-       eight requests whose first one misses fills the buffer with its own queue, and dispatch then waits for the
-       IOMMU as in the failing case. Open.
-     - message model; ``miss`` (fails on this case: a listed miss)
+     - A miss parks its request and holds only the later requests of its queue, in a park buffer of 16 entries.
+       Other queues pass while the missing queue has at most 14 requests parked behind the miss, so that one entry
+       stays free. A queue with more held requests than that still holds dispatch until its fill, as the
+       specification states.
+     - ``miss``
    * - R7
      - ``rst_n`` alone with reads and a miss outstanding: new reads reuse IDs whose old beats are still owed, and an
        untagged IOMMU answer fills a wrong frame.

@@ -293,8 +293,9 @@ address bits 23 to 16 and the tag bits 47 to 24.
 
 A lookup that misses parks the request, sends an IOMMU request, and holds every later request of the same queue
 behind it. Requests of other queues pass. When the response arrives, the entry is written (unless the response
-reports a fault), and the parked requests of the queue are looked up again in order. The block parks at most 4
-requests. While four are parked, no further request is looked up, whatever its queue.
+reports a fault), and the parked requests of the queue are looked up again in order. The block parks at most 16
+requests, counting both the requests that missed and those held behind them. While 16 are parked, no further
+request is looked up, whatever its queue.
 
 .. list-table:: IOMMU request (``iommu_req_data``)
    :header-rows: 1

@@ -47,49 +47,60 @@ module translation_cache #(
 
     localparam [1:0] LANE_COUNT = LANES;
 
-    function [1:0] lowest;
-        input [3:0] bits;
+    // entry indices are 4 bits wide, as are IOMMU tags
+    localparam PARK_ENTRIES = 16;
+
+    // lowest set bit as one-hot, every output from its own or-tree rather than a chain
+    function [15:0] lowest;
+        input [15:0] bits;
+        integer i;
         begin
-            if (bits[0])
-                lowest = 2'd0;
-            else if (bits[1])
-                lowest = 2'd1;
-            else if (bits[2])
-                lowest = 2'd2;
-            else
-                lowest = 2'd3;
+            for (i = 0; i < 16; i = i + 1)
+                lowest[i] = bits[i] & ~(|(bits & ((16'd1 << i) - 16'd1)));
         end
     endfunction
 
-    function [3:0] lowest_tag;
-        input [15:0] bits;
-        integer t;
+    function [3:0] index_of;
+        input [15:0] one_hot;
+        integer i;
         begin
-            lowest_tag = 4'd0;
-            for (t = 15; t >= 0; t = t - 1) begin
-                if (bits[t])
-                    lowest_tag = t[3:0];
-            end
+            index_of = 4'd0;
+            for (i = 0; i < 16; i = i + 1)
+                index_of = index_of | ({4{one_hot[i]}} & i[3:0]);
+        end
+    endfunction
+
+    function [1:0] lowest_way;
+        input [3:0] bits;
+        begin
+            if (bits[0])
+                lowest_way = 2'd0;
+            else if (bits[1])
+                lowest_way = 2'd1;
+            else if (bits[2])
+                lowest_way = 2'd2;
+            else
+                lowest_way = 2'd3;
         end
     endfunction
 
     // park entries, flattened for the selects below
-    wire [11:0]   entry_state_flat;
-    wire [31:0]   entry_queue_flat;
-    wire [1023:0] entry_request_flat;
-    wire [15:0]   entry_tag_flat;
-    wire [7:0]    entry_victim_flat;
-    wire [7:0]    entry_next_flat;
-    wire [3:0]    entry_next_valid;
+    wire [3*PARK_ENTRIES-1:0]   entry_state_flat;
+    wire [8*PARK_ENTRIES-1:0]   entry_queue_flat;
+    wire [256*PARK_ENTRIES-1:0] entry_request_flat;
+    wire [4*PARK_ENTRIES-1:0]   entry_tag_flat;
+    wire [2*PARK_ENTRIES-1:0]   entry_victim_flat;
+    wire [4*PARK_ENTRIES-1:0]   entry_next_flat;
+    wire [PARK_ENTRIES-1:0]     entry_next_valid;
 
-    wire [3:0] entry_valid;
-    wire [3:0] entry_service;
-    wire [3:0] entry_fault;
-    wire [3:0] entry_send;
+    wire [PARK_ENTRIES-1:0] entry_valid;
+    wire [PARK_ENTRIES-1:0] entry_service;
+    wire [PARK_ENTRIES-1:0] entry_fault;
+    wire [PARK_ENTRIES-1:0] entry_send;
 
     genvar e;
     generate
-        for (e = 0; e < 4; e = e + 1) begin : g_decode
+        for (e = 0; e < PARK_ENTRIES; e = e + 1) begin : g_decode
             wire [2:0] state = entry_state_flat[3*e +: 3];
 
             assign entry_valid[e] = (state != ENTRY_FREE);
@@ -135,26 +146,43 @@ module translation_cache #(
     reg        s3_valid;
     reg        s3_replay;
     reg        s3_error;
-    reg  [1:0] s3_entry;
+    reg  [3:0] s3_entry;
 
     wire       s3_dispatch = s3_valid & ~s3_replay & ~s3_error;
 
     // issue in cycle 2, where only the credit check sees the lanes
-    wire       macros_busy = sweep_active | invalidate | fill_write;
-    wire       service_any = |entry_service;
-    wire [1:0] service_pick = lowest(entry_service);
-    wire       service_error = entry_fault[service_pick];
-    wire [3:0] reserved;
+    wire                    macros_busy = sweep_active | invalidate | fill_write;
+    wire                    service_any = |entry_service;
+    wire [PARK_ENTRIES-1:0] service_first = lowest(entry_service);
+    wire [3:0]              service_pick = index_of(service_first);
+    wire                    service_error = |(service_first & entry_fault);
+    wire [PARK_ENTRIES-1:0] reserved;
 
     generate
-        for (e = 0; e < 4; e = e + 1) begin : g_reserved
+        for (e = 0; e < PARK_ENTRIES; e = e + 1) begin : g_reserved
             assign reserved[e] = s3_dispatch & (s3_entry == e);
         end
     endgenerate
 
-    wire [3:0] entry_free = ~entry_valid & ~reserved;
-    wire       free_any = |entry_free;
-    wire [1:0] free_pick = lowest(entry_free);
+    wire [PARK_ENTRIES-1:0] entry_free = ~entry_valid & ~reserved;
+    wire                    free_any = |entry_free;
+    wire [3:0]              free_pick = index_of(lowest(entry_free));
+
+    // replay select, and-or over the one-hot pick
+    reg [255:0] service_request;
+    reg [7:0]   service_queue;
+    integer     s;
+
+    always @(*) begin
+        service_request = 256'd0;
+        service_queue = 8'd0;
+        for (s = 0; s < PARK_ENTRIES; s = s + 1) begin
+            service_request = service_request | ({256{service_first[s]}} & entry_request_flat[256*s +: 256]);
+            service_queue = service_queue | ({8{service_first[s]}} & entry_queue_flat[8*s +: 8]);
+        end
+    end
+
+    wire [255:0] issue_request = service_any ? service_request : disp_request;
 
     wire       park_candidate = service_any & ~macros_busy;
     wire       dispatch_candidate = disp_valid & free_any & ~service_any & ~macros_busy;
@@ -169,10 +197,10 @@ module translation_cache #(
 
     // the macros are read for every candidate, the result counts only if it issued
     wire       lookup_read = (park_candidate & ~service_error) | dispatch_candidate;
-    wire [7:0] read_set = service_any ? entry_request_flat[256*service_pick + 16 +: 8] : disp_request[23:16];
+    wire [7:0] read_set = issue_request[23:16];
 
     assign tpl_lookup_valid = candidate;
-    assign tpl_lookup_queue = service_any ? entry_queue_flat[8*service_pick +: 8] : disp_queue;
+    assign tpl_lookup_queue = service_any ? service_queue : disp_queue;
 
     always @(posedge clk) begin
         if (!reset_n)
@@ -202,7 +230,7 @@ module translation_cache #(
 
     always @(posedge stage_clk) begin
         s3_queue <= tpl_lookup_queue;
-        s3_request <= service_any ? entry_request_flat[256*service_pick +: 256] : disp_request;
+        s3_request <= issue_request;
     end
 
     // translation macros, one way each
@@ -275,11 +303,11 @@ module translation_cache #(
     wire hit = |way_hit;
 
     // later requests of a parked queue stay behind it
-    wire [3:0] queue_match;
-    wire [3:0] queue_tail;
+    wire [PARK_ENTRIES-1:0] queue_match;
+    wire [PARK_ENTRIES-1:0] queue_tail;
 
     generate
-        for (e = 0; e < 4; e = e + 1) begin : g_queue
+        for (e = 0; e < PARK_ENTRIES; e = e + 1) begin : g_queue
             assign queue_match[e] = entry_valid[e] & (entry_queue_flat[8*e +: 8] == s3_queue);
             assign queue_tail[e] = queue_match[e] & ~entry_next_valid[e];
         end
@@ -300,12 +328,12 @@ module translation_cache #(
     wire credit_return = s3_valid & ~xl_valid;
 
     wire       promote = finish & entry_next_valid[s3_entry];
-    wire [1:0] promote_entry = entry_next_flat[2*s3_entry +: 2];
+    wire [3:0] promote_entry = entry_next_flat[4*s3_entry +: 4];
 
     // victim is the first invalid way seen by the miss, else a rotating way
     reg  [1:0] victim_counter;
     wire       way_full = &way_valid;
-    wire [1:0] victim = way_full ? victim_counter : lowest(~way_valid);
+    wire [1:0] victim = way_full ? victim_counter : lowest_way(~way_valid);
 
     always @(posedge clk) begin
         if (!reset_n)
@@ -343,9 +371,18 @@ module translation_cache #(
     reg  [3:0]  miss_tag;
     reg  [31:0] miss_page;
 
-    wire        send_any = |entry_send;
-    wire [1:0]  send_pick = lowest(entry_send);
-    wire [3:0]  new_tag = lowest_tag(~tag_busy);
+    wire                    send_any = |entry_send;
+    wire [PARK_ENTRIES-1:0] send_first = lowest(entry_send);
+    wire [3:0]              new_tag = index_of(lowest(~tag_busy));
+    reg  [31:0]             send_page;
+    integer                 p;
+
+    always @(*) begin
+        send_page = 32'd0;
+        for (p = 0; p < PARK_ENTRIES; p = p + 1)
+            send_page = send_page | ({32{send_first[p]}} & entry_request_flat[256*p + 16 +: 32]);
+    end
+
     wire        miss_load = send_any & ~(&tag_busy) & ~sweep_active & ~invalidate & (~miss_pending | miss_ready);
 
     always @(posedge clk) begin
@@ -360,7 +397,7 @@ module translation_cache #(
     always @(posedge clk) begin
         if (miss_load) begin
             miss_tag <= new_tag;
-            miss_page <= entry_request_flat[256*send_pick + 16 +: 32];
+            miss_page <= send_page;
         end
     end
 
@@ -372,18 +409,30 @@ module translation_cache #(
     wire       fill_known = fill_valid & tag_busy[fill_tag];
     wire       fill_live = fill_known & ~tag_marked[fill_tag];
     wire       fill_fault = fill_data[38];
-    wire [3:0] fill_match;
+    wire [PARK_ENTRIES-1:0] fill_match;
 
     generate
-        for (e = 0; e < 4; e = e + 1) begin : g_fill
+        for (e = 0; e < PARK_ENTRIES; e = e + 1) begin : g_fill
             wire outstanding = (entry_state_flat[3*e +: 3] == ENTRY_OUTSTANDING);
 
             assign fill_match[e] = fill_live & outstanding & (entry_tag_flat[4*e +: 4] == fill_tag);
         end
     endgenerate
 
-    wire       fill_owner = |fill_match;
-    wire [1:0] fill_entry = lowest(fill_match);
+    wire                    fill_owner = |fill_match;
+    wire [PARK_ENTRIES-1:0] fill_entry = lowest(fill_match);
+    reg  [31:0]             fill_page;
+    reg  [1:0]              fill_victim;
+    integer                 f;
+
+    always @(*) begin
+        fill_page = 32'd0;
+        fill_victim = 2'd0;
+        for (f = 0; f < PARK_ENTRIES; f = f + 1) begin
+            fill_page = fill_page | ({32{fill_entry[f]}} & entry_request_flat[256*f + 16 +: 32]);
+            fill_victim = fill_victim | ({2{fill_entry[f]}} & entry_victim_flat[2*f +: 2]);
+        end
+    end
 
     wire [15:0] tag_release;
     wire [15:0] tag_take;
@@ -423,22 +472,22 @@ module translation_cache #(
 
     always @(posedge clk) begin
         if (fill_owner) begin
-            fill_set <= entry_request_flat[256*fill_entry + 16 +: 8];
-            fill_way <= entry_victim_flat[2*fill_entry +: 2];
-            fill_word <= {fill_data[31:0], entry_request_flat[256*fill_entry + 24 +: 24], fill_data[37], fill_data[36], 1'b1};
+            fill_set <= fill_page[7:0];
+            fill_way <= fill_victim;
+            fill_word <= {fill_data[31:0], fill_page[31:8], fill_data[37], fill_data[36], 1'b1};
         end
     end
 
     // park entry registers
     generate
-        for (e = 0; e < 4; e = e + 1) begin : g_entry
+        for (e = 0; e < PARK_ENTRIES; e = e + 1) begin : g_entry
             reg [2:0]   state;
             reg [7:0]   queue;
             reg [255:0] request;
             reg [3:0]   tag;
             reg [1:0]   victim_way;
             reg         next_valid;
-            reg [1:0]   next;
+            reg [3:0]   next;
 
             wire here = s3_valid & (s3_entry == e);
             wire capture = s3_dispatch & (s3_entry == e);
@@ -468,18 +517,18 @@ module translation_cache #(
                     state <= ENTRY_FREE;
                 else if (promote & (promote_entry == e))
                     state <= ENTRY_READY;
-                else if (issue_park & (service_pick == e))
+                else if (issue_park & service_first[e])
                     state <= ENTRY_ISSUED;
                 else if (fill_match[e])
                     state <= fill_fault ? ENTRY_FAULT : ENTRY_READY;
                 else if (sweep_start & (state == ENTRY_OUTSTANDING))
                     state <= ENTRY_SEND;
-                else if (miss_load & (send_pick == e))
+                else if (miss_load & send_first[e])
                     state <= ENTRY_OUTSTANDING;
             end
 
             always @(posedge clk) begin
-                if (miss_load & (send_pick == e))
+                if (miss_load & send_first[e])
                     tag <= new_tag;
                 if (here)
                     victim_way <= victim;
@@ -501,7 +550,7 @@ module translation_cache #(
             assign entry_request_flat[256*e +: 256] = request;
             assign entry_tag_flat[4*e +: 4] = tag;
             assign entry_victim_flat[2*e +: 2] = victim_way;
-            assign entry_next_flat[2*e +: 2] = next;
+            assign entry_next_flat[4*e +: 4] = next;
             assign entry_next_valid[e] = next_valid;
         end
     endgenerate

@@ -94,10 +94,11 @@ each lane. The path runs from the lane state flops through ``disp_ready`` into t
 Park entries
 ~~~~~~~~~~~~
 
-Four entries hold the requests that miss and the requests held behind them. Each entry holds the queue, the whole
-request (256 bits, behind a clock gate), the IOMMU tag, the victim way and a link to the next entry of its queue.
-The entries of one queue form a list in dispatch order. Only the head of a list is ever looked up or sent to the
-IOMMU.
+The park buffer has 16 entries (``PARK_ENTRIES``, 4-bit entry numbers). They hold the requests that miss and the
+requests held behind them. Each entry holds the queue, the whole request (256 bits, behind a clock gate), the IOMMU
+tag, the victim way and a link to the next entry of its queue. The entries of one queue form a list in dispatch
+order. Only the head of a list is ever looked up or sent to the IOMMU. Where several entries qualify for the same
+step (service, IOMMU request, reservation), the lowest-numbered entry is taken.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +133,15 @@ parked in state wait even if it hits, so requests of one queue leave in dispatch
 pass. Replays of one queue run one at a time, every second cycle at most.
 
 A dispatch lookup starts only while a park entry is free besides the one reserved by the lookup in the hit stage.
-While four entries are taken, no new request is looked up, including requests of other queues that would hit.
+Requests of other queues therefore pass while the requests that missed, together with those held behind them,
+take at most 15 entries. With one miss open, other queues pass while at most 14 requests of its queue are parked
+behind it, and the 15th fills the buffer. With one entry free, a dispatch lookup starts every second cycle, because
+each lookup reserves that entry until its result is known in cycle 3. Once all 16 entries are taken, no new request
+is looked up, including requests of other queues that would hit.
+
+Every entry pick is a one-hot vector, and the request, queue, page and victim way are selected from it by and-or
+trees, so that no 16-deep priority chain feeds the macro address or ``s3_request``. The 16 queue compares against
+``s3_queue`` run from flops and enter ``xl_valid`` only at its last gate, after the tag compare.
 
 Each dispatch lookup copies its request into its reserved entry at the end of cycle 3, whatever the result, so that
 the entry's gate enable comes from flops and not from the tag compare. The copy is kept only when the entry leaves
@@ -142,8 +151,9 @@ IOMMU requests
 ~~~~~~~~~~~~~~
 
 The lowest entry in state send is loaded into the request register together with the lowest free tag of 16. The
-request counts as outstanding from that cycle. ``miss_valid`` is the register's valid flop. No request is loaded
-during a sweep, in the cycle of the ``invalidate`` pulse, or while all 16 tags are owed.
+request counts as outstanding from that cycle. At most 16 requests are open at once, one for each tag, and every
+entry can have one open. ``miss_valid`` is the register's valid flop. No request is loaded during a sweep, in the
+cycle of the ``invalidate`` pulse, or while all 16 tags are owed.
 
 A tag is owed from the load until its answer is taken, so no tag is reused while an answer for it may still come.
 An answer whose tag is not owed is dropped. An answer to a marked tag frees the tag and is otherwise dropped.
