@@ -53,7 +53,7 @@ Checks made in every run
    * - AXI, IOMMU
      - AR words are 64-byte aligned, size 6, burst INCR, length at most 4, with an ID that is free. No AR while
        ``CONTROL.DRAIN`` is set or ``CONTROL.ENABLE`` is clear, after 16 cycles of grace. IOMMU requests have zero
-       upper bits and a tag that is not open. At most four requests are open outside an invalidation.
+       upper bits and a tag that is not open. At most 16 requests are open outside an invalidation.
    * - Credits
      - Descriptors out on a queue never exceed its configured credits plus the credits returned.
    * - Doorbells
@@ -146,8 +146,11 @@ Runs
    * - ``miss``
      - A miss on one queue with ten requests held behind it while seven queues hit; the others must send at least
        100 descriptors while the miss waits and the held queue none. A response with a tag that is not open is
-       dropped. Five queues missing with four requests each must leave exactly four misses open. Two misses on one
-       page. A faulting page gives error descriptors in ring order and ``STATUS.IOMMU_FAULT``.
+       dropped. Then six queues miss in turn, each once the previous queue's requests are fetched and its miss is
+       sent, so the order of parking is fixed. Four misses with 3, 3, 3 and 2 requests behind them park 15
+       requests and a lone miss parks the 16th, so five misses must be open. The sixth miss must not be sent, and
+       no descriptor may leave, until 400 cycles after its request is fetched. Two misses on one page. A faulting
+       page gives error descriptors in ring order and ``STATUS.IOMMU_FAULT``.
      - ``other_queues_descriptors_during_miss``, ``misses_open_at_parking_limit``
      - R6, R7
    * - ``sweep``
@@ -186,14 +189,17 @@ Where the documents leave a choice, the bench takes these readings.
   cycles and credits for a full fetch.
 - A template or byte map change is checked per queue: either value is accepted for requests fetched before the
   write was answered, and once a queue has shown the new value it must keep it.
+- Requests held behind a miss are parked and count toward the 16, since the parked requests of a queue are looked
+  up again in order.
 - The template read back after a core reset and the time field of a context read are as software wrote them for a
   queue that was never active. The time field is masked for queues that have run.
 
 Results
 -------
 
-On the RTL of commit 1e3ad2a, eleven of the twelve runs pass in Verilator 5.046, in 4.9 s together on one thread.
-``miss`` fails, because the four park entries fill with the held queue (design review, R6).
+On the RTL with the park buffer of 16 entries, all twelve runs pass in Verilator 5.046, in 6.9 s together with four
+runs side by side. The RTL with four park entries fails ``miss`` on its first part (design review, R6) and reaches
+only one open miss at the parking limit, because the first queue fills the buffer.
 
 .. list-table::
    :header-rows: 1
@@ -203,53 +209,53 @@ On the RTL of commit 1e3ad2a, eleven of the twelve runs pass in Verilator 5.046,
      - Cycles
      - Figures
    * - ``workload``
-     - 0.66
-     - 13,023
+     - 0.75
+     - 12,914
      - 500 descriptors per 1,000 cycles; no IOMMU request in the window
    * - ``single``
-     - 0.32
-     - 10,266
+     - 0.57
+     - 10,271
      - 137 per 1,000 cycles against the ID bound of 160
    * - ``long_latency``
-     - 0.60
-     - 16,205
-     - 399 per 1,000 cycles against ``128 / L`` = 426
+     - 0.88
+     - 15,886
+     - 392 per 1,000 cycles against ``128 / L`` = 426
    * - ``latency``
-     - 0.09
+     - 0.13
      - 2,689
      - lone request 7 cycles; burst of four 7 and 12 cycles
    * - ``core_reset``
-     - 0.44
-     - 13,269
+     - 0.65
+     - 13,382
      - 3 reads and 1 miss open at the reset
    * - ``ref_reset``
-     - 0.65
+     - 1.05
      - 21,229
      - 7 of 16 attempts flushed on count; 96 count doorbells in the reference reset; 14 timeouts after it
    * - ``index_race``
-     - 0.36
+     - 0.53
      - 10,736
      - 25 stale index beats ignored; 26% index share while fetches wait, never two in four transfers
    * - ``credits``
-     - 0.70
-     - 19,269
+     - 0.85
+     - 18,998
      -
    * - ``miss``
-     - 0.29
-     - 7,621
-     - fails: other queues stalled behind the miss
+     - 0.40
+     - 8,900
+     - 189 descriptors of other queues while the miss waits; 5 misses open at the parking limit
    * - ``sweep``
-     - 0.13
-     - 4,910
-     - 20 IOMMU requests
+     - 0.26
+     - 4,841
+     - 18 IOMMU requests
    * - ``restart``
-     - 0.13
-     - 4,472
+     - 0.25
+     - 4,480
      -
    * - ``config``
-     - 0.28
-     - 8,838
-     - 22 error beats
+     - 0.55
+     - 8,851
+     - 19 error beats
 
 With one lane the workload's goal is 450 descriptors per 1,000 cycles (specification, section Throughput). The bench
 does not judge the figure; sign-off compares it with the goal. The single-request and long-latency rates are
