@@ -13,13 +13,17 @@ puts [join [concat \$::env(LIB_FILES)]]
 TCL
 )
 
-# cell models from the Liberty of every threshold; clock gates from the kit's own model
+# cell models from the Liberty of every threshold; clock gates from the kit's own models
 lib_args=()
 for lib in $libs; do
   lib_args+=(--lib "$lib")
 done
 "${SYNTH_TOOL:-gatesyn}" models "${lib_args[@]}" -o "$work/cells.v" > "$work/models.log" 2>&1
-awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' "$cells" > "$work/icg.v"
+# the tree and repair resize the gates and change their threshold, so every size is copied once per flavour
+: > "$work/icg.v"
+for flavour in R L SL; do
+  awk '/^module ICG/,/^endmodule/' "$cells" | sed "s/_ASAP7_75t_R /_ASAP7_75t_$flavour /" >> "$work/icg.v"
+done
 awk '/^primitive altos_latch *\(/ { keep = 1 } keep { print } keep && /^endprimitive/ { exit }' "$cells" >> "$work/icg.v"
 
 # chain lengths from the stitching report
