@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan
-added cases S1 to S5. Row A1 is a change made during design, reviewed in the same way. Each row gives the failing case, its severity, the fix now in the specification, and the
+added cases S1 to S5. Rows A1 to A3 come from changes made during design, reviewed in the same way. Each row gives the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. A row whose run does not exist yet or fails is marked as a
 miss.
 
@@ -57,7 +57,7 @@ miss.
        Other queues pass while the missing queue has at most 14 requests parked behind the miss, so that one entry
        stays free. A queue with more held requests than that still holds dispatch until its fill, as the
        specification states.
-     - ``miss``
+     - message model; ``miss``
    * - R7
      - ``rst_n`` alone with reads and a miss outstanding: new reads reuse IDs whose old beats are still owed, and an
        untagged IOMMU answer fills a wrong frame.
@@ -141,3 +141,19 @@ miss.
      - The first queue that cannot fetch takes a claim and gets a retry visit when slots and an offer are free;
        index reads come from a poll pointer of their own; a fetch waits for all its slots instead of being cut short.
      - ``workload``; visit model (does not yet hold the claim and poll visits: a miss)
+   * - A2
+     - The park buffer of 16 entries (R6) adds 3,346 flops, about 15% of the cell area and 23% more clock sinks,
+       mostly under the translation ways, where the latest sinks of the four-entry tree already stood at 349.8 ps
+       against the cap of 350 ps. The floorplan, cell counts and runs describe the four-entry design.
+     - medium
+     - The floorplan is sized again from synthesis and the level laid out anew; the cost is stated in the
+       specification. Ten entries would cover the failing case of R6 at half the cost if the cap could not be held.
+     - run r07: 79,698 cells routed, insertion 349.0 ps, skew 37.7 ps, port registers within 320 to 350 ps
+   * - A3
+     - The 16-way pick of a park entry adds logic levels ahead of the translation and template macros: the way
+       address goes from 8 to 12 gates and the way enables from 7 to 12, on paths that had 135 to 224 ps of slack
+       in the routed four-entry layout and launch 50 ps later than the macros are clocked.
+     - medium
+     - One-hot selects (and-or over the pick) instead of indexed ones. A registered pick, one cycle ahead, is the
+       fallback if the paths miss.
+     - run r07: setup +34.9 ps at SS over every path on the flow's extraction

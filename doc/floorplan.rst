@@ -15,17 +15,17 @@ outside the synchronizers becomes a scan flop right after the floorplan, plus th
 These fill 52 % of the core, which is 1.6 times as wide as it is tall. Height is rounded up to whole rows of
 0.270 um and width to whole sites of 0.054 um. The die adds a margin of 1.08 um (four rows) on every side.
 
-For the netlist of the current RTL:
+For the netlist of the RTL of commit a081119 (run r07):
 
 =====================================  ====================
 Quantity                               Value
 =====================================  ====================
-cells with scan flops                  11,272 um2
+cells with scan flops                  11,308 um2
 macros                                 12,101 um2
-core area, (11,272 + 12,101) / 0.52    44,947 um2
-core height, sqrt(44,947 / 1.6)        621 rows, 167.670 um
-core width, 44,947 / 167.670           4,965 sites, 268.110 um
-die                                    270.270 x 169.830 um
+core area, (11,308 + 12,101) / 0.52    45,017 um2
+core height, sqrt(45,017 / 1.6)        622 rows, 167.940 um
+core width, 45,017 / 167.940           4,965 sites, 268.110 um
+die                                    270.270 x 170.100 um
 =====================================  ====================
 
 The floorplan report (``build/flow/reports/floorplan.rpt``) gives these figures for each run. The

@@ -99,6 +99,10 @@ cell count comes nearest to 50,000. Placed with scan flops, before the clock tre
 gave 72,467, so ``LANES`` is 1 (the record of that run is in the runs folder). The descriptor rate is then limited to
 0.5 per cycle, and the throughput goal becomes 450 descriptors per 1,000 cycles.
 
+The translation cache's park buffer was later raised from 4 to 16 entries (design review, R6). It costs 3,346
+flops and about 15 % of the cell area, and the level then placed at 69,496 cells and routed at 79,698 (runs r07).
+One lane stays the count nearest 50,000.
+
 Memories
 --------
 

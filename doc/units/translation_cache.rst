@@ -56,8 +56,9 @@ One operation enters the pipeline per cycle. Cycles are counted from the accepta
 
 A lone hit therefore reaches ``desc_valid`` 7 cycles after its beat, one cycle inside the bound of 8.
 
-The set address, the enables of the ways and ``tpl_lookup_valid`` come from flops through a few gates. The macros
-are read for every candidate operation, whether or not it issues. Only the decision to issue looks at the lane
+The set address, the enables of the ways and ``tpl_lookup_valid`` come from flops through the park entry pick, up
+to 12 gates for the address and the enables and 7 for ``tpl_lookup_valid``. The macros are read for every
+candidate operation, whether or not it issues. Only the decision to issue looks at the lane
 credits, and it drives the stage register, the park entry states, the credit count and ``disp_ready``.
 
 ``xl_valid`` is high in cycle 3 for a hit whose queue has no parked request, and for an error descriptor. A miss, or
