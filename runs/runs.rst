@@ -87,3 +87,13 @@ Each row is one run of the flow. Slack is at the slow corner (SS) unless noted, 
      - 0
      - 72,450
      - 11,209
+   * - r07, park buffer of 16
+     - a081119, flow of 9d2d7e2
+     - GDS
+     - +34.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 79,698
+     - 12,985
