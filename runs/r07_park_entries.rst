@@ -5,7 +5,7 @@ The testbench run ``miss`` failed on the four-entry park buffer: queue 3 missed 
 behind the miss, the four entries filled with that queue, and the other queues sent nothing for the IOMMU round
 trip (design review, R6). Commit a081119 raised the buffer to 16 entries with one-hot selects. All twelve runs
 then passed, ``miss`` with 189 descriptors of other queues during the miss against the 100 it asks for, and
-sign-off's coverage check gave 98.8 % of lines and 97.3 % of branches.
+sign-off's coverage check gave 98.5 % of lines and 96.8 % of branches.
 
 ``make gds handoff`` rebuilt the level from synthesis on that RTL with the flow of commit 9d2d7e2, unchanged
 since run 5, in the build folder ``build/r07``. The core was sized again from the netlist:
