@@ -627,11 +627,16 @@ module queue_poller (
         end
     end
 
-    always @(posedge clk) begin
-        if (index_valid) begin
-            result_entries_q[24*result_write_q +: 24] <= {index_queue, index_value};
+    // one enable per entry, with no variable part-select on the left
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_result
+            always @(posedge clk) begin
+                if (index_valid & (result_write_q == i)) begin
+                    result_entries_q[24*i +: 24] <= {index_queue, index_value};
+                end
+            end
         end
-    end
+    endgenerate
 
     // events
     always @(posedge clk) begin
