@@ -100,7 +100,7 @@ gave 72,467, so ``LANES`` is 1 (the record of that run is in the runs folder). T
 0.5 per cycle, and the throughput goal becomes 450 descriptors per 1,000 cycles.
 
 The translation cache's park buffer was later raised from 4 to 16 entries (design review, R6). It costs 3,346
-flops and about 15 % of the cell area, and the level then placed at 69,496 cells and routed at 79,698 (runs r07).
+flops and about 15 % of the cell area, and the level then placed at 69,496 cells and routed at 79,698 (run r07).
 One lane stays the count nearest 50,000.
 
 Memories
@@ -314,6 +314,14 @@ the stop rule makes the two agree because the counter is folded by the reads tha
 
 Each counterexample found on a deliberately broken variant of the models is kept as a trace in ``tests/cases``
 (``model_*.txt``), and each is a testbench run against the RTL, as the verification plan lists.
+
+RTL freeze
+----------
+
+The RTL of the base revision is frozen at commit 1688712. Its last two changes were the park buffer of 16 entries
+(design review, R6, with the failing testbench run ``miss``) and an equivalent rewrite of one register write in the
+poller, whose model the mutant check simulated wrongly (run r08). A later change of the RTL needs a reason from a
+sign-off report, a review row or a failing test, and is recorded in the runs folder.
 
 Functional ECO
 --------------
