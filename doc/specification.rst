@@ -278,16 +278,20 @@ The protocol between the poller, the read master, the staging slots, the transla
 model-checked in Murphi before the RTL of those units was written. The message model (``model/messages.m``) lets
 every unit take its steps in any order at 2 queues, 2 AXI IDs, 2 slots, 2 credits per queue and one miss, and adds
 the invalidation sweep and the stop and restart of a queue. The cycle model (``model/visit.m``) follows the visit
-pipeline clock by clock, with the three requesters of the plan, bypass and the credit fold. Both check that every
-request becomes exactly one descriptor in ring order, that credits are conserved and never negative, that no slot is
-reused while owned, and that from every state all work can finish. ``make model`` runs both in about four minutes
-(2.0 and 5.4 million states). The model folder's README gives their contents.
+pipeline clock by clock, with the configuration, index result, retry, poll and round-robin visits, the fetch claim,
+bypass and the credit fold. Both check that every request becomes exactly one descriptor in ring order, that credits
+are conserved and never negative, that no slot is reused while owned, and that from every state all work can
+finish. The cycle model also checks that while a queue has known requests and a credit, the other queue fetches at
+most once before it, which fails without the claim. ``make model`` runs both in about six minutes on two threads
+(2.0 and 4.1 million states). The model folder's README gives their contents.
 
 Both use a ring of 2 entries with 2-bit indices, since a ring of 4 did not finish in five minutes. They leave out
 resets, the poll interval, cut-through, the lanes, the descriptor link, doorbells, the contents of the translation
 cache (every lookup may hit or miss), the split of a fetch at the end of its block, and in the cycle model the odd
-context bank and a producer. The cycle model has the plan's three visit sources. The claim, retry and poll visits
-that the poller added later (design review, row A1) are not in it.
+context bank and a producer. In the cycle model configuration accesses go to queue 0 alone, the modify and write
+stages are merged, and ``ENABLE``, ``DRAIN``, the poll time stamp and the limit of 4 counted index reads are left
+out. At 2 queues the rule that no other queue fetches while the claim is held is never put to work, since the
+stopped round robin already protects the claimant, so that rule is not checked.
 
 Writing the models fixed these rules, which the RTL follows:
 

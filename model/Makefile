@@ -13,11 +13,11 @@ MODELS := messages visit
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck
 CHECKER_CFLAGS := -O2 -mcx16 -pthread
 
-.PHONY: all model $(addprefix run-,$(MODELS))
+.PHONY: all model $(addprefix run-,$(MODELS)) run-visit-no-claim
 
 all: model
 
-model: $(addprefix run-,$(MODELS))
+model: $(addprefix run-,$(MODELS)) run-visit-no-claim
 
 $(MODEL_BUILD):
 	mkdir -p $@
@@ -33,3 +33,16 @@ $(addprefix run-,$(MODELS)): run-%: $(MODEL_BUILD)/%
 	timeout $(TIME_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1 || { tail -n 60 $(MODEL_BUILD)/$*.log; echo "$*: model check failed"; exit 1; }
 	grep -q 'No error found' $(MODEL_BUILD)/$*.log
 	echo "$*: $$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*//')"
+
+# the cycle model without the fetch claim must fail its overtaking bound
+$(MODEL_BUILD)/visit_no_claim.m: visit.m | $(MODEL_BUILD)
+	sed 's/^  ClaimUsed: true;$$/  ClaimUsed: false;/' $< > $@
+	grep -q '^  ClaimUsed: false;$$' $@
+
+$(MODEL_BUILD)/visit_no_claim.c: $(MODEL_BUILD)/visit_no_claim.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+run-visit-no-claim: $(MODEL_BUILD)/visit_no_claim
+	! timeout $(TIME_LIMIT) $< > $(MODEL_BUILD)/visit_no_claim.log 2>&1
+	grep -q 'Assertion failed: .*waiting queue overtaken too often' $(MODEL_BUILD)/visit_no_claim.log
+	echo "visit without the claim: waiting queue overtaken too often, as expected"

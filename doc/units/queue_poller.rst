@@ -89,7 +89,9 @@ read latency. The write-back deducts ``n`` credits and advances the fetch index 
 
 The first round-robin visit that wants a fetch but cannot make one takes the fetch claim with its queue and ``n``.
 The round-robin pointer then returns to the claimant and stops. The claimant gets a retry visit as soon as the
-offer register is free and ``n`` slots are free, and no other queue fetches meanwhile. The claim ends when a visit of
+offer register is free and ``n`` slots are free, but never in the cycle right after another retry visit, and no
+other queue fetches meanwhile. Every visit of the claimant stores its ``n`` again, so a credit fold or an index
+result can raise it, and a retry can then find too few slots and wait again. The claim ends when a visit of
 the claimant fetches or wants nothing, when the claimant leaves the active bitmap, or when ``ENABLE`` falls or
 ``DRAIN`` rises. Round-robin visits then go on with the queue after the claimant, so waiting queues are served in
 queue order whatever the timing of the resources.
@@ -112,7 +114,8 @@ index reads for the whole block and bounds the result queue, so index beats neve
 
 The queues of the counted index reads are kept in four entries. An entry is loaded from the index offer register in
 the cycle after the decision, which is early enough because poll visits never come back to back, and it is cleared
-when the result visit is selected. The entries keep the limit of one index read in flight for each queue when a
+when the result visit is selected. A poll decision in that cycle still sees the entry, because the decision reads
+the entries as they stood at the start of the cycle. The entries keep the limit of one index read in flight for each queue when a
 configuration write clears the pending bit of a read that is still out. A fetch of the queue that still waits in the
 fetch offer register also holds the index read back, since the index read could otherwise reach AR first. In both
 cases the queue is polled again on the next round of the poll pointer.
