@@ -53,15 +53,16 @@ Checks made in every run
    * - AXI, IOMMU
      - AR words are 64-byte aligned, size 6, burst INCR, length at most 4, with an ID that is free. No AR while
        ``CONTROL.DRAIN`` is set or ``CONTROL.ENABLE`` is clear, after 16 cycles of grace. IOMMU requests have zero
-       upper bits and a tag that is not open. At most 16 requests are open outside an invalidation.
+       upper bits and a tag that is not open. At most 16 requests are open outside an invalidation. Where a run
+       marks pages as held by their set, an IOMMU request for one of them fails.
    * - Credits
      - Descriptors out on a queue never exceed its configured credits plus the credits returned.
    * - Doorbells
      - Upper bits zero, a count of 1 or more and no more than the descriptors not yet counted. A count doorbell
        carries exactly ``DB_THRESHOLD`` (0 taken as 1). A timeout doorbell carries fewer, only with timeouts on, and
-       only once its first counted descriptor is ``DB_TIMEOUT - 1`` ticks old. A descriptor not covered by a
-       doorbell ``2 * DB_TIMEOUT + 2`` ticks and 611 cycles after it left fails; cycles of ``db_ready`` low add to
-       the limit.
+       only once its first counted descriptor is ``DB_TIMEOUT - 1`` ticks old and has spent ``DB_TIMEOUT`` periods
+       of ``ref_clk`` outside the reference reset. A descriptor not covered by a doorbell ``2 * DB_TIMEOUT + 2``
+       ticks and 611 cycles after it left fails; cycles of ``db_ready`` low add to the limit.
    * - Configuration
      - Exactly one response per packet, in order, repeating the opcode and address, with the expected status and
        number of words and the model's data.
@@ -75,7 +76,8 @@ Checks made in every run
 
 Ticks are the rising edges of ``ref_clk`` after the bench's own copy of the reference reset synchronizer has
 released. The age bounds count them, so the ticks lost in a reference reset are not counted, and one tick is allowed
-for the crossing at the lower bound.
+for the crossing at the lower bound. The time bound counts the time in which that copy is released, from three
+cycles before the descriptor was first offered on ``desc_valid`` to the doorbell's transfer.
 
 Runs
 ----
@@ -91,8 +93,9 @@ Runs
    * - ``workload``
      - 16 active queues over both context banks (rings of 32 to 1,024 requests), read latency 100 cycles, R beats
        of different IDs interleaved, ``arready``, ``desc_ready`` and ``db_ready`` always high, batches of 8 to 40
-       requests, credits back within 8 cycles, 48 pages that all hit after a warm-up of 2,000 cycles. The rate is
-       measured over the next 5,000 cycles. Its activity is used for power.
+       requests, credits back within 8 cycles, 48 pages in 48 sets. The rate is measured over the 5,000 cycles
+       after a warm-up of 2,000, in which an IOMMU request for a page that a descriptor has already carried fails.
+       Its activity is used for power.
      - ``descriptors_per_kcycle``, ``workload_iommu_requests_in_window``
      - Throughput; R3, R4
    * - ``single``
@@ -118,12 +121,19 @@ Runs
      - ``reads_open_at_reset``, ``misses_open_at_reset``
      - Interface, section Resets; R7, R8, R9, S4
    * - ``ref_reset``
-     - Doorbell timing first: a threshold of 2 and ``DB_TIMEOUT`` 6, a lone descriptor's timeout as the time base,
+     - Every queue first: all 256 queues get a context with four credits and a ring of 8 to 128 requests, pages
+       from a pool of 32 and a byte map without template bytes, with a threshold of 4, ``DB_TIMEOUT`` 1 and
+       ``iommu_req_ready`` high in 30% of cycles. A bitmap with six queues of every group of 16 left out (positions
+       0, 4, 5, 6, 12 and 13) is served first, then the full bitmap, four requests a queue. Then two more requests
+       a queue, which need returned credits and must end in a timeout doorbell of each queue, while eight reference
+       resets of 30 to 51 ns fall. Every context must then read back with its four credits. Then doorbell timing:
+       a threshold of 2 and ``DB_TIMEOUT`` 6, a lone descriptor's timeout as the time base,
        and a second descriptor released from 3 cycles after a first one's expected timeout to 12 cycles ahead of
        it, one cycle further in each of 16 attempts. Then ``ref_rst_n`` alone for 3 us in mid-traffic: count
        doorbells must go on, timeouts must wait for ticks, and a configuration read is offered in the first cycle
        after release. Timeouts must resume.
-     - ``meet_timeout_after_time_base_cycles``, ``meet_attempts``, ``meet_count_cause``,
+     - ``every_queue_count_doorbells``, ``every_queue_timeout_doorbells``,
+       ``meet_timeout_after_time_base_cycles``, ``meet_attempts``, ``meet_count_cause``,
        ``count_doorbells_in_ref_reset``, ``timeout_doorbells_in_ref_reset``, ``timeout_doorbells_after_ref_reset``
      - Interface, sections Doorbell, Meeting requests (count flush and timeout) and Resets
    * - ``index_race``
@@ -157,8 +167,9 @@ Runs
      - ``CONTROL.INVALIDATE`` while a miss is open and the page has been remapped: answered in the sweep (while
        ``STATUS.SWEEP_BUSY`` reads 1), answered after the sweep ahead of the resent request, and answered after the
        resent request's answer. The request must be sent again no sooner than 254 cycles after the packet, no
-       descriptor may carry the old frame, and every page must miss after the sweep.
-     - ``iommu_requests``
+       descriptor may carry the old frame, and every page must miss after the sweep. Then four new pages of one
+       empty set are translated one after another, and 64 requests on them must send no IOMMU request.
+     - ``iommu_requests``, ``full_set_iommu_requests``
      - Interface, section Invalidation; S1
    * - ``restart``
      - A queue stopped with its index read held in flight; its context must show the pending bit until the read
@@ -177,6 +188,55 @@ Runs
 
 Every run also prints ``FIGURE cycles``.
 
+Model counterexamples
+---------------------
+
+Each trace by which the protocol models rejected a variant of the design (``tests/cases/model_*.txt``) is a case of
+a testbench run, which would fail on that variant through the checks made in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trace
+     - Variant
+     - Run
+   * - ``model_miss_order``
+     - a request looked up while an earlier request of its queue is parked
+     - ``miss``
+   * - ``model_restart_pending_read``
+     - a queue rewritten while its index read is in flight
+     - ``restart``
+   * - ``model_slot_reuse``
+     - staging slots counted instead of tested at the pointer
+     - ``workload``, ``long_latency``
+   * - ``model_stopped_queue_beat``
+     - an index beat for a stopped queue dropped with its pending bit set
+     - ``restart``
+   * - ``model_sweep_marked_fill``
+     - a marked answer fills the cache
+     - ``sweep``
+   * - ``model_sweep_resend``
+     - a marked miss sent again while its answer is owed
+     - ``sweep``
+   * - ``model_visit_bypass``
+     - no bypass between back-to-back visits of one queue
+     - ``index_race``, ``credits``
+   * - ``model_visit_fold_return``
+     - a return lost in the cycle of its fold
+     - ``credits``
+   * - ``model_visit_inactive_beat``
+     - an index beat for an inactive queue leaves the pending bit set
+     - ``restart``
+   * - ``model_visit_index_before_fetch``
+     - an index read issued while a fetch of its queue waits
+     - ``index_race``
+   * - ``model_visit_index_table``
+     - a second index read after a configuration write clears the pending bit
+     - ``restart``, ``config``
+   * - ``model_visit_no_claim``
+     - no fetch claim, so a queue can be overtaken without end
+     - ``workload``, ``ref_reset`` (every queue active)
+
 Reading of the documents
 ------------------------
 
@@ -193,13 +253,19 @@ Where the documents leave a choice, the bench takes these readings.
   up again in order.
 - The template read back after a core reset and the time field of a context read are as software wrote them for a
   queue that was never active. The time field is masked for queues that have run.
+- A translated page stays in the cache until a sweep or a miss in its own set evicts it. Four pages of one set that
+  miss one after another take the four ways, since a fill goes to the lowest invalid way (specification, section
+  translation_cache), and a hit sends no IOMMU request.
+- A descriptor is counted by the doorbell batcher no earlier than three cycles before it is first offered on
+  ``desc_valid``. Time spent in a reference reset does not age a count, because no tick reaches the core then,
+  while the tick of the period that ends at the reset's first edge may still arrive.
 
 Results
 -------
 
-On the RTL with the park buffer of 16 entries, all twelve runs pass in Verilator 5.046, in 6.9 s together with four
-runs side by side. The RTL with four park entries fails ``miss`` on its first part (design review, R6) and reaches
-only one open miss at the parking limit, because the first queue fills the buffer.
+On the RTL with the park buffer of 16 entries, all twelve runs pass in Verilator 5.046, in about 8 s of processor time
+together. The RTL with four park entries fails ``miss`` on its first part (design review, R6) and reaches only one
+open miss at the parking limit, because the first queue fills the buffer.
 
 .. list-table::
    :header-rows: 1
@@ -209,52 +275,53 @@ only one open miss at the parking limit, because the first queue fills the buffe
      - Cycles
      - Figures
    * - ``workload``
-     - 0.75
-     - 12,914
+     - 0.82
+     - 12,869
      - 500 descriptors per 1,000 cycles; no IOMMU request in the window
    * - ``single``
-     - 0.57
-     - 10,271
+     - 0.46
+     - 10,178
      - 137 per 1,000 cycles against the ID bound of 160
    * - ``long_latency``
-     - 0.88
-     - 15,886
+     - 1.06
+     - 15,841
      - 392 per 1,000 cycles against ``128 / L`` = 426
    * - ``latency``
      - 0.13
-     - 2,689
+     - 2,686
      - lone request 7 cycles; burst of four 7 and 12 cycles
    * - ``core_reset``
-     - 0.65
-     - 13,382
+     - 0.63
+     - 13,358
      - 3 reads and 1 miss open at the reset
    * - ``ref_reset``
-     - 1.05
-     - 21,229
-     - 7 of 16 attempts flushed on count; 96 count doorbells in the reference reset; 14 timeouts after it
+     - 1.78
+     - 33,988
+     - 256 count and 257 timeout doorbells over all queues; 7 of 16 attempts flushed on count; 94 count
+       doorbells in the reference reset; 13 timeouts after it
    * - ``index_race``
-     - 0.53
-     - 10,736
+     - 0.56
+     - 10,706
      - 25 stale index beats ignored; 26% index share while fetches wait, never two in four transfers
    * - ``credits``
-     - 0.85
-     - 18,998
+     - 1.21
+     - 18,947
      -
    * - ``miss``
-     - 0.40
-     - 8,900
+     - 0.53
+     - 8,879
      - 189 descriptors of other queues while the miss waits; 5 misses open at the parking limit
    * - ``sweep``
-     - 0.26
-     - 4,841
-     - 18 IOMMU requests
+     - 0.29
+     - 5,388
+     - 18 IOMMU requests; none for the full set
    * - ``restart``
-     - 0.25
-     - 4,480
+     - 0.24
+     - 4,477
      -
    * - ``config``
-     - 0.55
-     - 8,851
+     - 0.46
+     - 8,842
      - 19 error beats
 
 With one lane the workload's goal is 450 descriptors per 1,000 cycles (specification, section Throughput). The bench
@@ -270,7 +337,8 @@ Not checked
 - Whether a fetch waited when an index read took an AR transfer is estimated from the producer index and credits, as
   above.
 - Permission bits are given random values and not judged, since the base revision does not read them.
-- The bench has not been run under mutants or coverage by its writer. On the RTL as Yosys reads it, which the
-  mutant check builds, every run failed at the time of writing, also from an all-zero start (``workload``: a second
-  index read in flight for queue 0 at cycle 1,827), while the same bench passes on the RTL in Verilator and on the
-  synthesized netlist from four starts.
+- Under the sign-off's mutant check the runs catch 28 of the 30 mutants drawn over all modules and all 20 drawn in
+  control logic. Two survive. The read enable of the odd context bank held high was not found to change any port.
+  The tick synchronizer's output inverted adds one tick right after a core reset, which only moves the phase of the
+  epochs, because no descriptor can be counted before the first sweep ends.
+- Coverage has not been measured since the every-queue phase and the full-set case were added.
