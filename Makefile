@@ -269,9 +269,9 @@ scan-shift-case: $(RESULTS)/5_place.odb
 	then echo "MISS: the scan shift simulation passed a cut chain"; exit 1; \
 	else echo "ok: the scan shift simulation fails on a cut chain"; fi
 
-# continuous integration: bench and its coverage, flow through global placement with its failure conditions,
+# continuous integration: bench, coverage and mutants, flow through global placement with its failure conditions,
 # equivalence, placement, early sign-off and the floorplan check with its bad cases
-CI_FUNCTION := lock,design,bench,coverage
+CI_FUNCTION := lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/pcg.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(SIGNOFF_OUT)/ci
 	$(MAKE) flow-ci

@@ -9,26 +9,30 @@ with twelve SRAM macros. The specification is in `doc/specification.rst`, the po
 
 ![placed layout](runs/pictures/layout_small.png)
 
-The block is **not signed off**. The figures below come from the runs named in the last column, recorded in `runs/`;
-the routed layout is that of commit 9d2d7e2 on the RTL of commit a6a8f07.
+The block is **not signed off**. The last whole sign-off run (run r09, `runs/r09_signoff_record.rst`) was made on
+the layout of commit f455dad with the RTL of commit 1688712, at which the RTL is frozen. Its checks passed but for
+the mutant check and the throughput goal, listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | +22.0 ps (func), +647.8 ps (shift) | r06, sign-off slack check |
-| Hold at FF with 8 ps uncertainty | slack >= 0 | +5.5 ps (func and shift) | r06, sign-off slack check |
-| Port budgets: AXI 470, IOMMU 500, links 375, configuration 425 ps | from the mean clock arrival | in the SDC; sign-off sdc check passes | CI early run |
-| Clock insertion delay at SS | at most 350 ps | 348.1 ps | r05, own clock check |
-| Clock skew at SS | at most 80 ps | 39.3 ps | r05, own clock check |
-| Port registers' clock (neighbours balance at 350 ps) | 320 to 350 ps | 323.8 to 347.7 ps | r05, own clock check |
-| SLVT share | at most 35% of cells | 2.2% | r05, own cell check |
-| Starting utilization, aspect | 52%, 1.6 : 1 | 51.99%, 1.6 | r05, floorplan report |
-| Routing layers | M1 to M7 | M1 to M7, no overflow, no router violation; sign-off placement, grid, routing and macros checks pass | r05, r06 |
-| Static IR drop, 3 mW per SRAM | at most 3% per rail | not run | - |
-| DRC and LVS | no error beyond a stock block's | not run | - |
-| Placed cells | about 50,000 | 63,783 at placement, 72,450 routed | r01, r05 |
-| Sustained workload | 450 per 1,000 cycles with one lane (locked: 900, two lanes) | 500 | bench run workload |
-| Lone request, read beat to desc_valid | at most 8 cycles | 7 cycles | bench run latency |
-| Testbench runs | all pass | 11 of 12 pass; miss fails (listed) | bench |
+| Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | +37.2 ps (func), +770.4 ps (shift) | r09, sign-off slack check |
+| Hold at FF with 8 ps uncertainty | slack >= 0 | +4.3 ps (func and shift) | r09, sign-off slack check |
+| Port budgets: AXI 470, IOMMU 500, links 375, configuration 425 ps | from the mean clock arrival | port registers within 17.0 ps of their mean (at most 47.2 ps); sdc and constrained checks pass | r09, sign-off clocks check |
+| Clock insertion delay at SS | at most 350 ps | 349.0 ps | r07, own clock check |
+| Clock skew at SS | at most 80 ps | 37.7 ps | r07, own clock check |
+| Port registers' clock (neighbours balance at 350 ps) | 320 to 350 ps | 324.1 to 349.0 ps | r07, own clock check |
+| SLVT share | at most 35% of cells | 3.2% | r07, own cell check |
+| Starting utilization, aspect | 52%, 1.6 : 1 | 51.99%, 1.596 | r07, floorplan report and check |
+| Routing layers | M1 to M7 | M1 to M7, no overflow, no violation; routing, grid, placement and macros checks pass | r07, r09 |
+| Static IR drop, 3 mW per SRAM | at most 3% per rail | 1.26% (VDD), 1.12% (VSS), an estimate | r09, sign-off ir check |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on 101 of 504 windows; LVS by tracing, the kit has no LVS deck) | r09 |
+| Placed cells | about 50,000 | 69,496 at placement, 79,698 routed | r07 |
+| Sustained workload | 450 per 1,000 cycles with one lane (locked: 900, two lanes) | 500 | r09, bench run workload |
+| Lone request, read beat to desc_valid | at most 8 cycles | 7 cycles | r09, bench run latency |
+| Testbench runs, RTL and gate level | all pass | 12 of 12 on the RTL, the synthesized and the final netlist | r09, bench and gatesim |
+| Coverage | 90% of lines and branches | 98.5% of lines, 96.8% of branches | r09, coverage check |
+| Mutants | 26 of 30, 14 of 20 in control | 21 of 30 (fails), control passes | r08 function run |
+| Power on the workload | none | 100.1 mW at TT, an estimate | r09, power check |
 
 ## Building and testing
 
@@ -39,7 +43,8 @@ the routed layout is that of commit 9d2d7e2 on the RTL of commit a6a8f07.
     make signoff     # the whole sign-off and the project's own scripts, outside CI
     make model       # the protocol models (needs the rumur package), outside CI
 
-`make ci` runs the testbench under the sign-off command (`signoff run signoff/pcg.toml --only lock,design,bench`),
+`make ci` runs the testbench and its coverage under the sign-off command
+(`signoff run signoff/pcg.toml --only lock,design,bench,coverage`),
 the flow through global placement with its failure conditions, the equivalence proof of that netlist against the
 RTL, detailed placement, the early sign-off on the placed DEF, and the floorplan and scan check with its bad cases.
 Results go to `build/`, which should be a link to a scratch folder.
@@ -67,25 +72,28 @@ signed off. Which tool runs each step, with versions, is in `tools/README.rst`. 
 
 ## Status
 
-Closed: the specification, interface and review table; the protocol models; the full RTL with one lane; the
-testbench and transaction model; constraints for both modes; the flow from synthesis to a routed and merged GDS
-with the designed clock tree; the equivalence proof of the placed netlist against the RTL; the early sign-off;
-the floorplan, scan, clock and cell checks with their bad cases; the four-state reset simulation and the scan
-shift simulation through all 17 chains.
+Closed: the specification, interface and review table; the protocol models; the full RTL with one lane, frozen at
+commit 1688712; the testbench and transaction model, all twelve runs passing on the RTL and on both netlists; the
+constraints for both modes; the flow from synthesis to a routed and merged GDS with the designed clock tree, and the
+hand-off views (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC for each mode); a whole
+sign-off run in which timing in both modes, clocks, electrical limits, IR drop, DRC, LVS, equivalence, crossings,
+structure, gate-level simulation and coverage passed (runs/r09_signoff_record.rst); the project's own floorplan,
+scan, clock, cell, four-state and scan shift checks, each with its bad cases.
 
 Open, each listed in `signoff/pending` or below:
 
 - The workload reaches 500 descriptors per 1,000 cycles. The locked goal of 900 is the two-lane figure, while the
   lane count was set to one by the plan's size rule (runs/r01_lane_count.rst).
-- Testbench run `miss` fails: a fetch whose first request misses fills the four park entries with its own queue,
-  and other queues wait for the IOMMU (design review, R6).
-- Mutants and coverage are not yet in CI, since the bench does not pass in full.
-- A whole sign-off run has not been made. Its slack, electrical and clocks checks passed on the first GDS
-  (runs/r06_signoff_partial.rst);
-  its placement, grid, routing and macros checks passed too. IR drop, power, DRC, LVS, gate-level simulation,
-  coverage, mutants, equivalence of the final netlist and crossings have not been run by the sign-off command.
-  `make signoff` runs the whole of it and the project's own scripts. RTL freeze has not been declared.
+- Mutants: the bench catches 21 of 30 mutants drawn over all modules (26 needed). Most survivors sit in per-queue
+  logic of queues that no run uses. Mutants are not yet in CI for that reason.
+- The mutant check's simulator reads a part-select with a negative offset wrongly. The RTL avoids the construct
+  that produced one (runs/r08_signoff_full.rst); it is a fault of the check's tools, not of the design.
+- Hold at the fast corner has 4.3 ps of margin and the clock insertion delay 1 ps; a netlist change can tip either.
+- The placed cell count (69,496) is above the estimate of about 50,000, mostly from the 16-entry park buffer and
+  the inverters that ASAP7's inverting flops need.
+- The visit model checks the claim at 2 queues, where the bar on other queues during a claim is never put to work
+  (design review, A1).
 - The functional ECO has not been started.
 
-The routed figures come from the flow at commit 9d2d7e2 on the RTL of commit a6a8f07, and the testbench figures
-from the RTL of commit a6a8f07.
+The figures come from the runs named in the table, on the RTL of commit 1688712 (run r07's layout is the same
+netlist: synthesis gave an identical netlist for the rewritten poller line).
