@@ -328,6 +328,8 @@ With one lane the workload's goal is 450 descriptors per 1,000 cycles (specifica
 does not judge the figure; sign-off compares it with the goal. The single-request and long-latency rates are
 reported, not judged.
 
+The sign-off's coverage check gave 99.4 % of lines and 98.2 % of branches over these runs on commit 6faa9cc.
+
 Not checked
 -----------
 
@@ -341,4 +343,3 @@ Not checked
   control logic. Two survive. The read enable of the odd context bank held high was not found to change any port.
   The tick synchronizer's output inverted adds one tick right after a core reset, which only moves the phase of the
   epochs, because no descriptor can be counted before the first sweep ends.
-- Coverage has not been measured since the every-queue phase and the full-set case were added.

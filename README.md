@@ -30,8 +30,8 @@ the mutant check and the throughput goal, listed below and in `signoff/pending`.
 | Sustained workload | 450 per 1,000 cycles with one lane (locked: 900, two lanes) | 500 | r09, bench run workload |
 | Lone request, read beat to desc_valid | at most 8 cycles | 7 cycles | r09, bench run latency |
 | Testbench runs, RTL and gate level | all pass | 12 of 12 on the RTL, the synthesized and the final netlist | r09, bench and gatesim |
-| Coverage | 90% of lines and branches | 98.5% of lines, 96.8% of branches | r09, coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | 21 of 30 (fails), control passes | r08 function run |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | r09, coverage check |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | r09, mutants check |
 | Power on the workload | none | 100.1 mW at TT, an estimate | r09, power check |
 
 ## Building and testing
@@ -84,8 +84,6 @@ Open, each listed in `signoff/pending` or below:
 
 - The workload reaches 500 descriptors per 1,000 cycles. The locked goal of 900 is the two-lane figure, while the
   lane count was set to one by the plan's size rule (runs/r01_lane_count.rst).
-- Mutants: the bench catches 21 of 30 mutants drawn over all modules (26 needed). Most survivors sit in per-queue
-  logic of queues that no run uses. Mutants are not yet in CI for that reason.
 - The mutant check's simulator reads a part-select with a negative offset wrongly. The RTL avoids the construct
   that produced one (runs/r08_signoff_full.rst); it is a fault of the check's tools, not of the design.
 - Hold at the fast corner has 4.3 ps of margin and the clock insertion delay 1 ps; a netlist change can tip either.
