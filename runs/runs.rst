@@ -97,3 +97,23 @@ Each row is one run of the flow. Slack is at the slow corner (SS) unless noted, 
      - 0
      - 79,698
      - 12,985
+   * - r08, sign-off of r07
+     - a081119, flow of 9d2d7e2
+     - GDS
+     - +37.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 79,698
+     - 12,985
+   * - r09, sign-off at RTL freeze
+     - 1688712, flow of 9d2d7e2
+     - GDS
+     - +37.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 79,698
+     - 12,985

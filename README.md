@@ -9,9 +9,10 @@ with twelve SRAM macros. The specification is in `doc/specification.rst`, the po
 
 ![placed layout](runs/pictures/layout_small.png)
 
-The block is **not signed off**. The last whole sign-off run (run r09, `runs/r09_signoff_record.rst`) was made on
-the layout of commit f455dad with the RTL of commit 1688712, at which the RTL is frozen. Its checks passed but for
-the mutant check and the throughput goal, listed below and in `signoff/pending`.
+The block is **not signed off**. The last whole sign-off run (run r09, `runs/r09_signoff_record.rst`) was made
+from commit 6faa9cc on the layout built from the RTL of commit 1688712, at which the RTL is frozen. Its verdict was
+SIGNOFF OPEN: 28 checks passed, and the only item left is the locked throughput goal, which the plan's lane count
+cannot meet (see below and `signoff/pending`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,7 +33,7 @@ the mutant check and the throughput goal, listed below and in `signoff/pending`.
 | Testbench runs, RTL and gate level | all pass | 12 of 12 on the RTL, the synthesized and the final netlist | r09, bench and gatesim |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | r09, coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | r09, mutants check |
-| Power on the workload | none | 100.1 mW at TT, an estimate | r09, power check |
+| Power on the workload | none | 100.2 mW at TT, an estimate | r09, power check |
 
 ## Building and testing
 
@@ -43,11 +44,14 @@ the mutant check and the throughput goal, listed below and in `signoff/pending`.
     make signoff     # the whole sign-off and the project's own scripts, outside CI
     make model       # the protocol models (needs the rumur package), outside CI
 
-`make ci` runs the testbench and its coverage under the sign-off command
-(`signoff run signoff/pcg.toml --only lock,design,bench,coverage`),
-the flow through global placement with its failure conditions, the equivalence proof of that netlist against the
-RTL, detailed placement, the early sign-off on the placed DEF, and the floorplan and scan check with its bad cases.
-Results go to `build/`, which should be a link to a scratch folder.
+`make ci` runs the testbench, its coverage and the mutants under the sign-off command
+(`signoff run signoff/pcg.toml --only lock,design,bench,coverage,mutants`), the flow through global placement with
+its failure conditions, the equivalence proof of that netlist against the RTL, detailed placement, the early
+sign-off on the placed DEF, the floorplan and scan check with its bad cases, the four-state reset simulation and the
+scan shift simulation with its bad case. It took 20 minutes on a clean clone of commit 6faa9cc. Results go to
+`build/`, which should be a link to a scratch folder. `make signoff` rebuilds the layout and the hand-off views,
+runs the whole sign-off, and then the project's own clock, cell, floorplan, four-state and scan shift checks on the
+routed layout.
 
 The project needs the sign-off command `signoff` installed on the machine; only its verdict SIGNOFF PASS counts as
 signed off. Which tool runs each step, with versions, is in `tools/README.rst`. The ASAP7 platform is read from
@@ -77,8 +81,9 @@ commit 1688712; the testbench and transaction model, all twelve runs passing on 
 constraints for both modes; the flow from synthesis to a routed and merged GDS with the designed clock tree, and the
 hand-off views (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC for each mode); a whole
 sign-off run in which timing in both modes, clocks, electrical limits, IR drop, DRC, LVS, equivalence, crossings,
-structure, gate-level simulation and coverage passed (runs/r09_signoff_record.rst); the project's own floorplan,
-scan, clock, cell, four-state and scan shift checks, each with its bad cases.
+structure, gate-level simulation, coverage and mutants passed (runs/r09_signoff_record.rst); the project's own
+floorplan, scan, clock, cell, four-state and scan shift checks, each with its bad cases; coverage and mutants in
+CI.
 
 Open, each listed in `signoff/pending` or below:
 
