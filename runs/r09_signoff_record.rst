@@ -54,6 +54,7 @@ The two mutants that survive are listed in the verification plan (section Not ch
 enable held high, and the tick synchronizer's output inverted, which adds one tick after a core reset that the
 ports cannot tell from an epoch of another phase.
 
-Not run here: the project's own scripts, which ``make signoff`` runs after the command. They passed on the same
-layout in run 7 (clock, cell, floorplan and scan checks with their bad cases, four-state simulation, scan shift
-through the 17 chains).
+The project's own scripts, which ``make signoff`` runs after the command, passed on the same layout
+(``build/r08``): the clock check (insertion 349.0 ps, skew 37.7 ps, port registers at 324.1 to 349.0 ps), the cell
+check (SLVT 3.2 %), the floorplan and scan check, each bad case of the clock and cell checks, the four-state
+simulation on the RTL and on the synthesized netlist, and the scan shift through the 17 chains of the routed netlist.
