@@ -269,6 +269,25 @@ scan-shift-case: $(RESULTS)/5_place.odb
 	then echo "MISS: the scan shift simulation passed a cut chain"; exit 1; \
 	else echo "ok: the scan shift simulation fails on a cut chain"; fi
 
+# functional ECO: the RTL and bench of the ECO revision are the base files with the patches of eco/ applied, in a
+# copy in the build folder, so that the base database is rebuilt from the unchanged sources
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
+# sign-off takes twelve runs of a bench, so two base tests share one run of the ECO revision's bench
+ECO_RUNS := single,long_latency permission
+BENCH_SOURCES := $(wildcard tb/*.sv)
+
+$(ECO_DIR)/design.json: design.json $(RTL_SOURCES) $(BENCH_SOURCES) $(ECO_PATCHES) eco/design.py
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	python3 eco/design.py design.json $(ECO_SOURCES) $(ECO_RUNS) > $@.new
+	mv $@.new $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_DIR)/design.json
+
 # continuous integration: bench, coverage and mutants, flow through global placement with its failure conditions,
 # equivalence, placement, early sign-off and the floorplan check with its bad cases
 CI_FUNCTION := lock,design,bench,coverage,mutants

@@ -251,7 +251,7 @@ producer index, and advances its fetch index.
      - copied by the byte map only
    * - 13
      - flags
-     - bit 0 is the direction (1 = receive); the base revision does not act on it
+     - bit 0 is the direction (1 = receive); only the ECO revision acts on it
    * - 31 to 14
      - tag and user data
      - copied by the byte map only
@@ -329,9 +329,26 @@ request is looked up, whatever its queue.
 
 The IOMMU answers every request exactly once, in any order. A response whose tag matches no outstanding request
 is dropped. The base revision trusts the IOMMU and does not read the permission bits, which are stored with the
-entry. A response with the fault bit set writes no entry. The request that it answers is sent as an error
+entry. The ECO revision reads the write permission (see Write permission). A response with the fault bit set writes no entry. The request that it answers is sent as an error
 descriptor with status 1, ``STATUS.IOMMU_FAULT`` is set, and the next parked request of the queue is looked up
 again.
+
+Write permission
+~~~~~~~~~~~~~~~~
+
+The ECO revision checks the write permission of every hit. A lookup that hits an entry whose write permission is 0,
+for a receive request (direction bit 1), is a permission fault. This holds for a first lookup and for the lookup
+again of a parked request after its fill. The request is sent as an error descriptor with status 2 in its place in
+ring order, and it counts like any other descriptor for credits and doorbells. Its bus address bytes hold the page
+frame of the entry that was hit, as for a translated request, and must not be used. ``STATUS.PERMISSION_FAULT`` is
+set, at the latest in the cycle in which the descriptor is valid on ``desc_valid``, and stays set until software
+writes 1 to it. A fault in the cycle of that write sets it again. A send request, and any request that hits an entry
+with write permission, is translated as in the base revision. The read permission is not checked in either revision.
+
+Only one status is given. A response with the fault bit set writes no entry, and the request that it answers is
+sent with status 1 whatever the permission bits of the response, so an IOMMU fault wins over a permission fault. A
+response without the fault bit writes its permission bits into the entry, and the lookup again of the parked request
+then applies the rule above. The base revision sends status 0 for every hit.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -374,8 +391,8 @@ A descriptor is 64 bytes on ``desc_data``. Bytes 0 to 62 are placed one by one b
    * - 1
      - error descriptor: the IOMMU reported a fault; the bus address bytes are zero
    * - 2
-     - error descriptor: the page has no write permission for a receive request (reserved, not produced by the
-       base revision)
+     - error descriptor: the page has no write permission for a receive request (ECO revision only, see Write
+       permission)
 
 A descriptor takes the template and the byte map as they are when its lookup is made. Descriptors of one queue
 leave in ring order, one for each request. The order between queues is free.
@@ -486,7 +503,7 @@ Registers
      - ``STATUS``
      - read, write 1 to clear bits 2 to 6
      - 0x2
-     - 0 ``IDLE``, 1 ``SWEEP_BUSY``, 2 ``IOMMU_FAULT``, 3 ``PERMISSION_FAULT`` (reserved, reads 0), 4
+     - 0 ``IDLE``, 1 ``SWEEP_BUSY``, 2 ``IOMMU_FAULT``, 3 ``PERMISSION_FAULT`` (ECO revision; reads 0 in the base revision), 4
        ``CREDIT_OVERFLOW``, 5 ``AXI_ERROR``, 6 ``CONFIG_ERROR``
    * - 0x003
      - ``RING_BASE_LO``
