@@ -188,11 +188,14 @@ floorplan-check-cases: $(RESULTS)/5_place.odb
 	done; test $$misses -eq 0
 
 # the targets that sign-off does not measure, held to the routed design: the clock tree at the slow corner on
-# extracted parasitics, the threshold share, and the floorplan and scan targets
+# extracted parasitics (and its figures at the fast corner, reported only), the threshold share, and the
+# floorplan and scan targets
 FINAL_DEF := $(RESULTS)/final.def
 layout-checks: $(RESULTS)/final.odb
 	CHECK_DEF=$(CURDIR)/$(FINAL_DEF) CHECK_SPEF=$(CURDIR)/$(RESULTS)/final.spef \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(LOGS)/clock_check.log checks/clock_check.tcl < /dev/null
+	CHECK_DEF=$(CURDIR)/$(FINAL_DEF) CHECK_SPEF=$(CURDIR)/$(RESULTS)/final.spef CHECK_CORNER=fast \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(LOGS)/clock_check_fast.log checks/clock_check.tcl < /dev/null
 	CHECK_DEF=$(CURDIR)/$(FINAL_DEF) \
 	  $(OPENROAD) -no_init -no_splash -exit -log $(LOGS)/cells_check.log checks/cells_check.tcl < /dev/null
 	CHECK_DEF=$(CURDIR)/$(FINAL_DEF) \

@@ -9,29 +9,32 @@ proc pass {text} {
   puts "ok   $text"
 }
 
-# the targets, at the slow corner
+# the targets, judged at the slow corner; at the fast one the figures are only reported
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+set judged [expr {$corner eq "slow"}]
 set clock clk
 set latency_max $::env(CTS_LATENCY_MAX)
 set skew_max $::env(CTS_SKEW_MAX)
 set port_latency_max $::env(PORT_CLOCK_LATENCY_TARGET)
 set port_latency_min [expr {$::env(PORT_CLOCK_LATENCY_TARGET) - $::env(PORT_CLOCK_LATENCY_TOLERANCE)}]
 
-# the layout, timed at the slow corner
+# the layout at one corner, on the extracted parasitics of the same layout
+set libraries [dict get [list slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+foreach lib [concat $libraries $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
 read_def $::env(CHECK_DEF)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(CHECK_SPEF)]} {
-  read_spef $::env(CHECK_SPEF)
-} else {
-  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-  estimate_parasitics -placement
+if {![info exists ::env(CHECK_SPEF)]} {
+  puts "FAIL no extracted parasitics given (CHECK_SPEF)"
+  exit 1
 }
+read_spef $::env(CHECK_SPEF)
+puts "     corner $corner, layout $::env(CHECK_DEF), parasitics $::env(CHECK_SPEF)"
 
 # Port delays play no part in clock arrivals, so the constraints are read as before the tree, which spares
 # the search for a reference pin, and the clocks are then propagated.
@@ -44,7 +47,8 @@ if {[info exists ::env(CHECK_EDIT)]} {
 sta::worst_slack_cmd max
 
 # Arrival of the rising clock at a sink, midway between its early and late arrivals, in ps. The derates
-# are symmetric, so this is the arrival without on-chip variation.
+# are symmetric, so this is the arrival without on-chip variation. The early and late arrivals themselves,
+# with the 5% derates, are kept beside it.
 proc arrival {pin} {
   set found {}
   foreach vertex [$pin vertices] {
@@ -64,11 +68,25 @@ proc arrival {pin} {
   }
   set early [tcl::mathfunc::min {*}$found]
   set late [tcl::mathfunc::max {*}$found]
+  set ::early_arrival($pin) [sta::time_sta_ui $early]
+  set ::late_arrival($pin) [sta::time_sta_ui $late]
   expr {[sta::time_sta_ui [expr {($early + $late) / 2}]]}
+}
+
+proc judge {failed text_fail text_pass} {
+  if {!$::judged} {
+    return
+  } elseif {$failed} {
+    fail $text_fail
+  } else {
+    pass $text_pass
+  }
 }
 
 # sinks: the clock pins of registers and macros (a register file has two), not the clock gates
 set sinks [dict create]
+set early_arrivals [dict create]
+set late_arrivals [dict create]
 set unclocked {}
 set macro_pins 0
 set registers [dict create]
@@ -90,6 +108,8 @@ dict for {name cell} $registers {
       lappend unclocked [get_full_name $pin]
     } else {
       dict set sinks [get_full_name $pin] $time
+      dict set early_arrivals [get_full_name $pin] $::early_arrival($pin)
+      dict set late_arrivals [get_full_name $pin] $::late_arrival($pin)
     }
   }
 }
@@ -108,16 +128,24 @@ foreach {pin time} $sinks {
 puts [format "     %d sinks of %s (%d macro clock pins): %.1f to %.1f ps, mean %.1f ps" \
   [dict size $sinks] $clock $macro_pins $first $last $mean]
 puts "     earliest $first_pin, latest $last_pin"
-if {$last > $latency_max} {
-  fail [format "insertion delay %.1f ps, over %d ps" $last $latency_max]
-} else {
-  pass [format "insertion delay %.1f ps, at most %d ps" $last $latency_max]
+puts "     arrivals midway between early and late, the tree without the 5% derates"
+set early_first [tcl::mathfunc::min {*}[dict values $early_arrivals]]
+set late_last [tcl::mathfunc::max {*}[dict values $late_arrivals]]
+foreach {pin time} $early_arrivals {
+  if {$time == $early_first} { set early_pin $pin }
 }
-if {$last - $first > $skew_max} {
-  fail [format "skew %.1f ps, over %d ps" [expr {$last - $first}] $skew_max]
-} else {
-  pass [format "skew %.1f ps, at most %d ps" [expr {$last - $first}] $skew_max]
+foreach {pin time} $late_arrivals {
+  if {$time == $late_last} { set late_pin $pin }
 }
+puts [format "     with the derates: earliest early arrival %.1f ps (%s), latest late arrival %.1f ps (%s), spread %.1f ps" \
+  $early_first $early_pin $late_last $late_pin [expr {$late_last - $early_first}]]
+if {!$judged} {
+  puts [format "     insertion delay %.1f ps, skew %.1f ps, reported only at the %s corner" $last [expr {$last - $first}] $corner]
+}
+judge [expr {$last > $latency_max}] [format "insertion delay %.1f ps, over %d ps" $last $latency_max] \
+  [format "insertion delay %.1f ps, at most %d ps" $last $latency_max]
+judge [expr {$last - $first > $skew_max}] [format "skew %.1f ps, over %d ps" [expr {$last - $first}] $skew_max] \
+  [format "skew %.1f ps, at most %d ps" [expr {$last - $first}] $skew_max]
 
 # port registers: those that a data input reaches first, and those that start a path to an output
 set data_inputs {}
@@ -167,11 +195,9 @@ if {![llength $port_times]} {
     [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times] \
     [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]]
 }
-if {[llength $outside]} {
-  fail "[llength $outside] port registers clocked outside $port_latency_min to $port_latency_max ps, such as [lrange $outside 0 2]"
-} else {
-  pass "port registers clocked within $port_latency_min to $port_latency_max ps"
-}
+judge [llength $outside] \
+  "[llength $outside] port registers clocked outside $port_latency_min to $port_latency_max ps, such as [lrange $outside 0 2]" \
+  "port registers clocked within $port_latency_min to $port_latency_max ps"
 
 if {$faults} {
   puts "FAIL $faults faults"
