@@ -140,8 +140,9 @@ miss.
      - medium
      - The first queue that cannot fetch takes a claim and gets a retry visit when slots and an offer are free;
        index reads come from a poll pointer of their own; a fetch waits for all its slots instead of being cut short.
-     - ``workload``; visit model with the claim, whose fairness check fails without it (the bar on other queues
-       needs 3 queues and is not checked)
+     - ``workload``; visit model with the claim at 2 and 3 queues, whose fairness check fails without the claim,
+       and at 3 queues also without the bar on other queues (traces ``model_visit_three_no_claim`` and
+       ``model_visit_three_no_bar``)
    * - A2
      - The park buffer of 16 entries (R6) adds 3,346 flops, about 15% of the cell area and 23% more clock sinks,
        mostly under the translation ways, where the latest sinks of the four-entry tree already stood at 349.8 ps

@@ -281,9 +281,11 @@ the invalidation sweep and the stop and restart of a queue. The cycle model (``m
 pipeline clock by clock, with the configuration, index result, retry, poll and round-robin visits, the fetch claim,
 bypass and the credit fold. Both check that every request becomes exactly one descriptor in ring order, that credits
 are conserved and never negative, that no slot is reused while owned, and that from every state all work can
-finish. The cycle model also checks that while a queue has known requests and a credit, the other queue fetches at
-most once before it, which fails without the claim. ``make model`` runs both in about six minutes on two threads
-(2.0 and 4.1 million states). The model folder's README gives their contents.
+finish. The cycle model also checks that while a queue has known requests and a credit, fetches of other queues
+pass it at most once per other queue, which fails without the claim. It runs at 2 queues and again at 3 queues, cut
+down as below. ``make model`` runs them, and the broken variants that must fail, in about nine minutes on four
+threads (the message model 2.0 million states, the cycle model 4.1 million at 2 queues and 3.2 million at 3 queues,
+about three minutes). The model folder's README gives their contents.
 
 Both use a ring of 2 entries with 2-bit indices, since a ring of 4 did not finish in five minutes. They leave out
 resets, the poll interval, cut-through, the lanes, the descriptor link, doorbells, the contents of the translation
@@ -291,7 +293,11 @@ cache (every lookup may hit or miss), the split of a fetch at the end of its blo
 context bank and a producer. In the cycle model configuration accesses go to queue 0 alone, the modify and write
 stages are merged, and ``ENABLE``, ``DRAIN``, the poll time stamp and the limit of 4 counted index reads are left
 out. At 2 queues the rule that no other queue fetches while the claim is held is never put to work, since the
-stopped round robin already protects the claimant, so that rule is not checked.
+stopped round robin already protects the claimant. It is checked at 3 queues. With the rule removed, a round-robin
+visit selected in the cycle in which the claim is taken fetches while a drained third queue's index read fills the
+index offer register, and the fairness check fails. To finish within five minutes, the 3-queue run gives queues 1 and
+2 one credit each, switches only queue 0 off and on, and has no configuration access but writes that clear queue
+0's pending bit while its read is out. Reads and field writes of a context are checked at 2 queues only.
 
 Writing the models fixed these rules, which the RTL follows:
 

@@ -236,6 +236,12 @@ a testbench run, which would fail on that variant through the checks made in eve
    * - ``model_visit_no_claim``
      - no fetch claim, so a queue can be overtaken without end
      - ``workload``, ``ref_reset`` (every queue active)
+   * - ``model_visit_three_no_claim``
+     - no fetch claim at 3 queues, a waiting queue passed by both others and then again
+     - ``workload``
+   * - ``model_visit_three_no_bar``
+     - another queue fetches while a claim is held (3 queues)
+     - none; no testbench run is known to reach the pattern, which rests on the model
 
 Reading of the documents
 ------------------------

@@ -1,14 +1,20 @@
 const
   QueueCount: 2;
   CreditTotal: 2;
+  OtherCreditTotal: 2;
   RingSize: 2;
   IndexRange: 4;
   FetchMax: 2;
   SlotCount: 2;
-  OvertakeLimit: 1;
+  OvertakeLimit: QueueCount - 1;
 
-  -- false only for the variant that shows why the claim is needed
+  -- cuts for runs with more queues
+  ToggledQueues: QueueCount;
+  PendingClearsOnly: false;
+
+  -- false only for the variants that show why the claim and its bar on other queues are needed
   ClaimUsed: true;
+  ClaimBars: true;
 
 type
   Queue: 0..QueueCount - 1;
@@ -83,6 +89,15 @@ var
   TurnWait: 0..QueueCount;
   Overtaken: array[Queue] of 0..OvertakeLimit;
 
+-- queue 0 holds CreditTotal credits and every other queue OtherCreditTotal
+function CreditLimit(q: Queue): Credit;
+begin
+  if q = 0 then
+    return CreditTotal;
+  endif;
+  return OtherCreditTotal;
+end;
+
 function Ahead(origin: Index; target: Index): Distance;
 begin
   return (target + IndexRange - origin) % IndexRange;
@@ -153,7 +168,7 @@ end;
 -- a queue with known requests and credits to fetch them
 function Waiting(q: Queue): boolean;
 begin
-  return Active[q] & Known[q] > 0 & Outstanding[q] < CreditTotal;
+  return Active[q] & Known[q] > 0 & Outstanding[q] < CreditLimit(q);
 end;
 
 -- index values of a queue are held relative to its fetch pointer
@@ -177,7 +192,7 @@ end;
 startstate "reset"
 begin
   for q: Queue do
-    Bank[q].credits := CreditTotal;
+    Bank[q].credits := CreditLimit(q);
     Bank[q].fetch := 0;
     Bank[q].known := 0;
     Bank[q].pending := false;
@@ -219,9 +234,11 @@ end;
 ruleset q: Queue do
   -- configuration accesses go to queue 0 only, because those of queue 1 take the same paths and would double the run
   -- a write either sets the field or clears the pending bit, as a rewrite of the whole context can while a read is out
+  -- with PendingClearsOnly, only writes that clear a set pending bit arrive
   ruleset write: boolean; setting: Setting; clearPending: boolean do
     rule "configuration access arrives"
-      !ConfigValid & q = 0 & (write | !clearPending) & (setting = 0 | (write & !clearPending))
+      !ConfigValid & q = 0 & (write | !clearPending) & (setting = 0 | (write & !clearPending)) &
+      (!PendingClearsOnly | (write & clearPending & Pending[q]))
     ==>
     begin
       ConfigValid := true;
@@ -250,7 +267,7 @@ ruleset q: Queue do
   endruleset;
 
   rule "software toggles active bit"
-    true
+    q < ToggledQueues
   ==>
   begin
     Active[q] := !Active[q];
@@ -383,7 +400,7 @@ ruleset credit: QueueInput; fetchTaken: boolean; indexTaken: boolean; repoll: bo
           want := FetchSize(c);
         endif;
         claimant := ClaimValid & ClaimQueue = q;
-        if want > 0 & fetchFree & want <= slotsLeft & (!ClaimValid | claimant) then
+        if want > 0 & fetchFree & want <= slotsLeft & (!ClaimValid | claimant | !ClaimBars) then
           fetched := true;
           size := want;
           c.fetch := (c.fetch + size) % IndexRange;
@@ -497,7 +514,7 @@ endruleset;
 
 invariant "credits conserved"
   forall q: Queue do
-    Bank[q].credits + Returned[q] + Outstanding[q] = CreditTotal
+    Bank[q].credits + Returned[q] + Outstanding[q] = CreditLimit(q)
   endforall;
 
 invariant "configuration writes take effect"
@@ -532,5 +549,5 @@ cover "producer index waits for an inactive queue"
 
 liveness "every queue drains, polls again and gets its credits back"
   forall q: Queue do
-    Known[q] = 0 & !Pending[q] & Bank[q].credits + Returned[q] = CreditTotal
+    Known[q] = 0 & !Pending[q] & Bank[q].credits + Returned[q] = CreditLimit(q)
   endforall;
