@@ -182,6 +182,9 @@ foreach cell $port_cells {
       continue
     }
     set time [dict get $sinks $name]
+    if {![llength $port_times] || $time < [tcl::mathfunc::min {*}$port_times]} {
+      set port_first $name
+    }
     lappend port_times $time
     if {$time < $port_latency_min || $time > $port_latency_max} {
       lappend outside [format "%s (%.1f ps)" $name $time]
@@ -194,6 +197,7 @@ if {![llength $port_times]} {
   puts [format "     %d port registers: %.1f to %.1f ps, mean %.1f ps" [llength $port_times] \
     [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times] \
     [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]]
+  puts "     earliest port register $port_first"
 }
 judge [llength $outside] \
   "[llength $outside] port registers clocked outside $port_latency_min to $port_latency_max ps, such as [lrange $outside 0 2]" \

@@ -13,23 +13,67 @@ Targets
 The neighbouring blocks balance their trees against an insertion delay of 350 ps, so the registers on this
 block's ports must be clocked close to that figure, and no sink may be clocked later.
 
-=====================================================  ===================  ====================
-Target, at the slow corner                             Limit                Measured
-=====================================================  ===================  ====================
-insertion delay, latest sink of ``clk``                at most 350 ps       348.1 ps
-skew, latest minus earliest sink of ``clk``            at most 80 ps        39.3 ps
-clock arrival at every port register                   320 to 350 ps        323.8 to 347.7 ps
-=====================================================  ===================  ====================
+.. list-table::
+   :header-rows: 1
+
+   * - Target, at the slow corner
+     - Limit
+     - Measured (run r11)
+   * - insertion delay, latest sink of ``clk``
+     - at most 350 ps
+     - 349.0 ps
+   * - skew, latest minus earliest sink of ``clk``
+     - at most 80 ps
+     - 37.7 ps
+   * - clock arrival at every port register
+     - 320 to 350 ps
+     - 324.1 to 349.0 ps, mean 332.6 ps (2,093 registers)
 
 A sink is a register clock pin or a macro clock pin. Clock gates are not sinks. A port register is the first
 register behind a data input or the last register before an output, the scan chain ends included. Each
-arrival is taken midway between the early and the late arrival, which with the symmetric 5 % derates is the
-arrival without on-chip variation. ``checks/clock_check.tcl`` measures all three on the routed layout with
-its extracted parasitics, and ``make layout-checks`` runs it.
+arrival in the table is taken midway between the early and the late arrival. The 5 % derates are symmetric, so
+this is the arrival of the tree without on-chip variation, which is what the neighbours balance against.
+``checks/clock_check.tcl`` measures all three on the routed layout with the extracted parasitics of that same
+layout (``final.spef``, which it names in its log, and without which it fails). ``make layout-checks`` runs it
+at the slow corner, where it judges, and at the fast corner, where it only reports. With the derates, and at the
+fast corner, the same layout gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run r11
+     - SS, midway
+     - SS, with derates
+     - FF, midway
+     - FF, with derates
+   * - earliest sink (a template macro's clock pin)
+     - 311.3 ps
+     - 288.6 ps (early)
+     - 190.4 ps
+     - 177.1 ps (early)
+   * - latest sink (``u_descriptor_link.sent_entry[15]``)
+     - 349.0 ps
+     - 376.8 ps (late)
+     - 210.8 ps
+     - 226.4 ps (late)
+   * - spread
+     - 37.7 ps
+     - 88.2 ps
+     - 20.4 ps
+     - 49.2 ps
+   * - port registers, range and mean
+     - 324.1 to 349.0 ps, 332.6 ps
+     -
+     - 195.9 to 210.8 ps, 203.9 ps
+     -
+
+The derated spread is no skew that a path sees, since a path takes the early and the late arrival of two sinks
+only beyond their common branch. Sign-off's slack check applies the derates on every path.
 
 The two windows leave less room than the skew limit suggests. The latest sink must be within 350 ps and the
 earliest port register no earlier than 320 ps, so the port registers and every later sink must fit in 30 ps.
-In the routed tree they span 24 to 28 ps, which leaves 2 to 6 ps of margin in all. The macros, clocked ahead
+In the routed tree of run r11 they span 24.9 ps, which leaves 5.1 ps of margin in all, 4.1 ps at the early
+end and 1.0 ps at the late end. The macros, clocked ahead
 on purpose, are the earliest sinks.
 
 Trunk
@@ -70,9 +114,11 @@ them.
 
 The lead is deliberate. The macros' hold time of 50 ps is long against the clock-to-output of a flop at the
 fast corner, and a macro clocked early needs less delay on its inputs. With the macros fed alongside the
-register leaves, repair after the tree added 6,314 hold buffers, and with the lead 6,039. Most hold buffers
-sit behind the input ports, whose budgets count from the mean arrival and so carry the whole tree's on-chip
-variation, and on the scan paths. The read paths out of the macros gain the same lead, and the address and
+register leaves, repair after the tree added 6,314 hold buffers, and with the lead 6,039 (both on the four-entry
+park buffer). Of the 9,447 hold buffers in the routed layout of runs r07 to r11, 5,752 sit on scan paths, almost
+all between two flops on different leaves, 2,657 behind the input ports, whose budgets count from the mean
+arrival and so carry the whole tree's on-chip variation, 974 at macro inputs and 64 on other register paths (run
+r12, which also tried chains ordered by leaf). The read paths out of the macros gain the same lead, and the address and
 data paths into them have over 100 ps of setup slack, so the lead costs nothing there. A register file's two
 clock pins load its buffer with 50 fF, which is why the macro buffers are the largest.
 

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan
-added cases S1 to S5. Rows A1 to A3 come from changes made during design, reviewed in the same way. Each row gives the failing case, its severity, the fix now in the specification, and the
+added cases S1 to S5. Rows A1 to A3 come from changes made during design, reviewed in the same way. Rows B1 to B4
+come from a reading of the frozen base revision's layout and records. Each row gives the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. A row whose run does not exist yet or fails is marked as a
 miss.
 
@@ -159,3 +160,39 @@ miss.
      - One-hot selects (and-or over the pick) instead of indexed ones. A registered pick, one cycle ahead, is the
        fallback if the paths miss.
      - run r07: setup +34.9 ps at SS over every path on the flow's extraction
+   * - B1
+     - Repair after the tree adds 8,245 hold buffers and the routed layout holds 9,447, about 12 % of its cells,
+       with no figures on what they serve. 5,752 sit on shift paths between neighbours in a chain, 5,736 of them
+       between flops on different clock leaves, since the chains are stitched before the tree exists.
+     - low
+     - The hold buffers are classified by endpoint in every layout (``flow/hold_report.tcl``) and the requirement
+       before repair is reported at the tree stage. Chains ordered by leaf at the tree stage cut the scan hold
+       buffers to 919, but the rebuilt layout lost 11.8 ps of setup and 0.5 ps of insertion margin that the ECO
+       needs, so it was not kept and the buffers stand.
+     - runs r11 and r12
+   * - B2
+     - The clock check gives arrivals midway between early and late, the tree without the 5 % derates, without
+       saying so, and gives nothing at the fast corner or about the parasitics it read. The insertion delay sits
+       1 ps under its cap and the port registers 4.1 ps above their floor.
+     - low
+     - The check states the midway rule, adds the derated earliest and latest arrivals, runs also at the fast
+       corner (reported only), names the extracted parasitics of the layout that it reads, and fails without
+       them. The figures stand in the clocking section, and the ECO keeps the tree.
+     - run r11 (clock check at SS and FF)
+   * - B3
+     - The block places at 69,496 cells against the estimate of about 50,000, and no document shows where the
+       difference lies.
+     - low
+     - ``flow/size.tcl`` counts placed and routed cells by what they serve. The specification's size section gives
+       the table: 36,006 cells of logic, 9,233 inverters beside the flops, 17,902 flops, 387 clock gates, 1,351
+       port buffers and 4,617 of scan enable and repair placed, and 1,165 tree cells and 9,447 hold buffers more
+       when routed.
+     - run r11 (size report)
+   * - B4
+     - The visit model checked the claim at 2 queues only, where the bar on other queues during a claim is never
+       put to work.
+     - medium
+     - The cycle model also runs at 3 queues, cut down to finish in about three minutes, and its fairness check
+       fails with the bar removed (trace ``model_visit_three_no_bar``). What the cut leaves out is listed in the
+       specification.
+     - ``make model`` (visit3 and its failing variants)

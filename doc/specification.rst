@@ -103,6 +103,72 @@ The translation cache's park buffer was later raised from 4 to 16 entries (desig
 flops and about 15 % of the cell area, and the level then placed at 69,496 cells and routed at 79,698 (run r07).
 One lane stays the count nearest 50,000.
 
+Size
+~~~~
+
+The planned size of the block is about 70,000 placed cells, against the first estimate of about 50,000. The
+difference lies in the flops and what ASAP7 adds around them: the 16-entry park buffer, an inverter beside most
+flops (the scan flops have only an inverting output, and synthesis keeps each register's polarity), the ports'
+buffers, and after placement the clock tree and about 9,400 hold buffers. The table counts the cells of the frozen
+netlist's layout (runs r07 to r11, the same layout) by ``flow/size.tcl``, placed after detailed placement and
+routed after filling. Taps include the end cells of the rows, and neither count includes taps, fill or macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Placed
+     - Routed
+     - What they are
+   * - logic
+     - 36,006
+     - 34,867
+     - combinational cells of synthesis, tie cells included
+   * - inverters beside the flops
+     - 9,233
+     - 8,845
+     - inverters at a flop's QN output or at its D input
+   * - scan flops
+     - 17,896
+     - 17,896
+     - every register but the synchronizers
+   * - other flops
+     - 6
+     - 6
+     - the synchronizers, out of the chains
+   * - clock gates
+     - 387
+     - 387
+     - ICG cells, their test enable on ``scan_en``
+   * - clock tree
+     - 0
+     - 1,165
+     - trunk, trim, tree and macro clock buffers
+   * - hold buffers
+     - 0
+     - 9,447
+     - repair after the tree and after global routing (run r12 classifies them)
+   * - port buffers
+     - 1,351
+     - 1,351
+     - one at each port in use
+   * - scan enable tree
+     - 1,028
+     - 785
+     - buffers and inverters that carry ``scan_en`` to 17,896 flops and 387 clock gates
+   * - timing repair
+     - 3,589
+     - 4,949
+     - buffers, inverters and split cells of setup and slew repair
+   * - all
+     - 69,496
+     - 79,698
+     -
+   * - taps and end cells (not counted)
+     - 6,396
+     - 6,396
+     -
+
 Memories
 --------
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 load_stage 5_place {slow fast}
 
@@ -235,6 +236,7 @@ report_stage_timing $reports_dir/6_cts_unrepaired.rpt
 # The last steps of setup repair would move tree cells and spread the arrivals past the port registers'
 # window, and setup has room without them.
 repair_timing -setup -skip_last_gasp -setup_margin $::env(CTS_SETUP_SLACK_MARGIN)
+report_hold_requirement $reports_dir/6_cts_hold.rpt $::env(HOLD_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
