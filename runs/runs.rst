@@ -117,3 +117,33 @@ Each row is one run of the flow. Slack is at the slow corner (SS) unless noted, 
      - 0
      - 79,698
      - 12,985
+   * - r10, ``make signoff`` at a2f285b
+     - 1688712, flow of 9d2d7e2
+     - GDS
+     - +37.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 79,698
+     - 12,985
+   * - r11, ``make signoff``, SIGNOFF PASS
+     - 1688712, flow of 81b967a
+     - GDS
+     - +37.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 79,698
+     - 12,985
+   * - r12, chains by leaf (not kept)
+     - 1688712, flow of this trial
+     - GDS
+     - +25.4
+     - 0
+     - +4.0
+     - not read
+     - not read
+     - 75,664
+     - 12,758
