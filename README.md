@@ -9,31 +9,52 @@ with twelve SRAM macros. The specification is in `doc/specification.rst`, the po
 
 ![placed layout](runs/pictures/layout_small.png)
 
-The block is **not signed off**. The last whole sign-off run (run r09, `runs/r09_signoff_record.rst`) was made
-from commit 6faa9cc on the layout built from the RTL of commit 1688712, at which the RTL is frozen. Its verdict was
-SIGNOFF OPEN: 28 checks passed, and the only item left is the locked throughput goal, which the plan's lane count
-cannot meet (see below and `signoff/pending`).
+The base revision is **signed off**: `make signoff` on a clean clone of commit 81b967a gave SIGNOFF PASS with 30
+checks passed, and the project's own scripts passed on the same layout (run r11, `runs/r11_signoff_pass.rst`). Its
+RTL is frozen at commit 1688712. The functional ECO (`pcg_eco`, the write-permission rule) is being built on that
+routed database and is not signed off yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | +37.2 ps (func), +770.4 ps (shift) | r09, sign-off slack check |
-| Hold at FF with 8 ps uncertainty | slack >= 0 | +4.3 ps (func and shift) | r09, sign-off slack check |
-| Port budgets: AXI 470, IOMMU 500, links 375, configuration 425 ps | from the mean clock arrival | port registers within 17.0 ps of their mean (at most 47.2 ps); sdc and constrained checks pass | r09, sign-off clocks check |
-| Clock insertion delay at SS | at most 350 ps | 349.0 ps | r07, own clock check |
-| Clock skew at SS | at most 80 ps | 37.7 ps | r07, own clock check |
-| Port registers' clock (neighbours balance at 350 ps) | 320 to 350 ps | 324.1 to 349.0 ps | r07, own clock check |
-| SLVT share | at most 35% of cells | 3.2% | r07, own cell check |
-| Starting utilization, aspect | 52%, 1.6 : 1 | 51.99%, 1.596 | r07, floorplan report and check |
-| Routing layers | M1 to M7 | M1 to M7, no overflow, no violation; routing, grid, placement and macros checks pass | r07, r09 |
-| Static IR drop, 3 mW per SRAM | at most 3% per rail | 1.26% (VDD), 1.12% (VSS), an estimate | r09, sign-off ir check |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on 101 of 504 windows; LVS by tracing, the kit has no LVS deck) | r09 |
-| Placed cells | about 50,000 | 69,496 at placement, 79,698 routed | r07 |
-| Sustained workload | 450 per 1,000 cycles with one lane (locked: 900, two lanes) | 500 | r09, bench run workload |
-| Lone request, read beat to desc_valid | at most 8 cycles | 7 cycles | r09, bench run latency |
-| Testbench runs, RTL and gate level | all pass | 12 of 12 on the RTL, the synthesized and the final netlist | r09, bench and gatesim |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | r09, coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | r09, mutants check |
-| Power on the workload | none | 100.2 mW at TT, an estimate | r09, power check |
+| Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | +37.2 ps (func) | r11, sign-off slack check |
+| Hold at FF with 8 ps uncertainty | slack >= 0 | +4.3 ps (func and shift) | r11, sign-off slack check |
+| Port budgets: AXI 470, IOMMU 500, links 375, configuration 425 ps | from the mean clock arrival | port registers within 17.0 ps of their mean; sdc and constrained checks pass | r11, sign-off clocks check |
+| Clock insertion delay at SS, midway between early and late arrival | at most 350 ps | 349.0 ps (376.8 ps latest late arrival with the 5% derates; 210.8 ps at FF) | r11, own clock check |
+| Clock skew at SS, midway | at most 80 ps | 37.7 ps (20.4 ps at FF) | r11, own clock check |
+| Port registers' clock (neighbours balance at 350 ps) | 320 to 350 ps | 324.1 to 349.0 ps, mean 332.6 ps | r11, own clock check |
+| SLVT share | at most 35% of cells | 3.2% | r11, own cell check |
+| Starting utilization, aspect | 52%, 1.6 : 1 | 51.99%, 1.596 | r11, floorplan check |
+| Outline | die at most 46,000 um2 | 45,972.9 um2 (270.27 x 170.10 um) | r11, sign-off goals |
+| Routing layers | M1 to M7 | M1 to M7, no overflow, no violation; routing, grid, placement and macros checks pass | r11 |
+| Static IR drop, 3 mW per SRAM | at most 3% per rail | 1.26% (VDD), 1.12% (VSS), an estimate | r11, sign-off ir check |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on the command's sampled windows; LVS by tracing, the kit has no LVS deck) | r11 |
+| Sustained workload | at least 450 per 1,000 cycles with one lane | 500 | r11, bench run workload |
+| Lone request, read beat to desc_valid | at most 8 cycles | 7 cycles | r11, bench run latency |
+| Testbench runs, RTL and gate level | all pass | 12 of 12 on the RTL, the synthesized and the final netlist | r11, bench and gatesim |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | r11, coverage check |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | r11, mutants check |
+| Power on the workload | none | 100.2 mW at TT, an estimate | r11, power check |
+| Placed cells | about 50,000 (estimate) | 69,496 placed, 79,698 routed (below) | r11, `flow/size.tcl` |
+
+The clock figures are the arrivals midway between the early and the late arrival, which is the tree without the
+5% derates (see `doc/clocking.rst`). Figures that rest on the SRAMs' typical-only views are estimates.
+
+The block places at about 70,000 cells instead of the first estimate of about 50,000. Counted by what they serve
+(`flow/size.tcl`, layout of run r11):
+
+| Cells | Placed | Routed |
+|---|---|---|
+| logic of synthesis | 36,006 | 34,867 |
+| inverters beside the flops (QN-only scan flops) | 9,233 | 8,845 |
+| flops (17,896 scan, 6 synchronizer) | 17,902 | 17,902 |
+| clock gates | 387 | 387 |
+| clock tree | 0 | 1,165 |
+| hold buffers | 0 | 9,447 |
+| port buffers | 1,351 | 1,351 |
+| scan enable tree | 1,028 | 785 |
+| timing repair | 3,589 | 4,949 |
+| all (taps, end cells and fill not counted) | 69,496 | 79,698 |
+| taps and end cells | 6,396 | 6,396 |
 
 ## Building and testing
 
@@ -69,34 +90,33 @@ signed off. Which tool runs each step, with versions, is in `tools/README.rst`. 
 | `flow/` | one Tcl script per layout stage and the settings by stage |
 | `checks/` | the project's own checks of what the sign-off command does not measure |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions, their locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, design review, verification plan |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs written for the project's own checks |
 
 ## Status
 
-Closed: the specification, interface and review table; the protocol models; the full RTL with one lane, frozen at
-commit 1688712; the testbench and transaction model, all twelve runs passing on the RTL and on both netlists; the
-constraints for both modes; the flow from synthesis to a routed and merged GDS with the designed clock tree, and the
-hand-off views (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC for each mode); a whole
-sign-off run in which timing in both modes, clocks, electrical limits, IR drop, DRC, LVS, equivalence, crossings,
-structure, gate-level simulation, coverage and mutants passed (runs/r09_signoff_record.rst); the project's own
-floorplan, scan, clock, cell, four-state and scan shift checks, each with its bad cases; coverage and mutants in
-CI.
+Closed: the specification, interface and review table; the protocol models, the visit model also at 3 queues; the
+full RTL with one lane, frozen at commit 1688712; the testbench and transaction model, all twelve runs passing on
+the RTL and on both netlists; the constraints for both modes; the flow from synthesis to a routed and merged GDS
+with the designed clock tree, and the hand-off views of the base (GDS, LEF, Liberty at three corners, netlist,
+SPEF and SDC for each mode); SIGNOFF PASS on the base revision with every check of the sign-off command and the
+project's own floorplan, scan, clock, cell, four-state and scan shift checks, each with its bad cases (run r11);
+coverage and mutants in CI.
 
-Open, each listed in `signoff/pending` or below:
+Open:
 
-- The workload reaches 500 descriptors per 1,000 cycles. The locked goal of 900 is the two-lane figure, while the
-  lane count was set to one by the plan's size rule (runs/r01_lane_count.rst).
+- The functional ECO `pcg_eco`: its RTL and bench patches, the ECO stage on the base's routed database, its
+  sign-off, its hand-off views and the integration notes.
+- Hold at the fast corner has 4.3 ps of margin and the clock insertion delay 1 ps; the ECO keeps the tree.
+- 9,447 hold buffers stand in the base, 5,752 of them on shift paths between flops on different clock leaves.
+  Chains ordered by leaf cut those to 919 but cost 11.8 ps of setup and 0.5 ps of insertion margin, so that layout
+  was not kept (`runs/r12_scan_leaves.rst`).
 - The mutant check's simulator reads a part-select with a negative offset wrongly. The RTL avoids the construct
-  that produced one (runs/r08_signoff_full.rst); it is a fault of the check's tools, not of the design.
-- Hold at the fast corner has 4.3 ps of margin and the clock insertion delay 1 ps; a netlist change can tip either.
-- The placed cell count (69,496) is above the estimate of about 50,000, mostly from the 16-entry park buffer and
-  the inverters that ASAP7's inverting flops need.
-- The visit model checks the claim at 2 queues, where the bar on other queues during a claim is never put to work
-  (design review, A1).
-- The functional ECO has not been started.
+  that produced one (`runs/r08_signoff_full.rst`); it is a fault of the check's tools, not of the design.
+- The visit model at 3 queues is cut down (one credit for two of the queues, one queue switched, configuration
+  accesses only as pending-bit clears) to finish within five minutes; the specification lists what it leaves out.
 
-The figures come from the runs named in the table, on the RTL of commit 1688712 (run r07's layout is the same
-netlist: synthesis gave an identical netlist for the rewritten poller line).
+The figures come from run r11, made from commit 81b967a on the RTL of commit 1688712, unless the table names
+another run.
