@@ -67,6 +67,10 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 
 synth: $(NETLIST)
 
+# extraction of a routed DEF, in OpenROAD: $(call extract,DEF,SPEF,LOG)
+extract = EXTRACT_DEF=$(CURDIR)/$(1) EXTRACT_SPEF=$(CURDIR)/$(2) \
+  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(3) flow/extract.tcl < /dev/null
+
 # layout stages
 # $(call stage_rules,STAGE,PREVIOUS CHECKPOINT OR NETLIST,SCRIPT)
 define stage_rules
@@ -90,7 +94,8 @@ $(eval $(call stage_rules,7_2_droute,$(RESULTS)/7_1_groute.odb,flow/7_2_droute.t
 $(eval $(call stage_rules,7_4_trim,$(RESULTS)/7_2_droute.odb $(RESULTS)/7_3_latency.tcl,flow/7_4_trim.tcl))
 
 # size of the clock pin buffer, from the routed tree
-$(RESULTS)/7_3_latency.tcl: $(RESULTS)/7_2_droute.odb flow/7_3_latency.tcl $(FLOW_COMMON)
+$(RESULTS)/7_3_latency.tcl: $(RESULTS)/7_2_droute.odb flow/7_3_latency.tcl flow/extract.tcl $(FLOW_COMMON)
+	$(call extract,$(RESULTS)/7_2_droute.def,$(RESULTS)/7_3_latency.spef,$(LOGS)/7_3_extract.log)
 	$(call layout_stage,flow/7_3_latency.tcl,$(LOGS)/7_3_latency.log)
 
 $(RESULTS)/4_gplace.v $(RESULTS)/4_gplace.def: $(RESULTS)/4_gplace.odb ;
@@ -98,12 +103,16 @@ $(RESULTS)/4_gplace.v $(RESULTS)/4_gplace.def: $(RESULTS)/4_gplace.odb ;
 # final database, netlist, constraints and parasitics
 FINAL_FILES := $(addprefix $(RESULTS)/final.,def v sdc spef) $(RESULTS)/final_stream.txt
 
-$(RESULTS)/final.sha: $(RESULTS)/7_4_trim.odb flow/8_finish.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(RESULTS)/7_4_trim.odb flow/8_finish.tcl $(FLOW_COMMON),echo '$(THREADS)'; $(PNR_VERSION))
+FINISH_SCRIPTS := flow/8_finish.tcl flow/extract.tcl flow/8_report.tcl
+
+$(RESULTS)/final.sha: $(RESULTS)/7_4_trim.odb $(FINISH_SCRIPTS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(RESULTS)/7_4_trim.odb $(FINISH_SCRIPTS) $(FLOW_COMMON),echo '$(THREADS)'; $(PNR_VERSION))
 
 $(RESULTS)/final.odb: $(RESULTS)/final.sha
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call layout_stage,flow/8_finish.tcl,$(LOGS)/8_finish.log)
+	$(call extract,$(RESULTS)/final.def,$(RESULTS)/final.spef,$(LOGS)/8_extract.log)
+	$(call layout_stage,flow/8_report.tcl,$(LOGS)/8_report.log)
 
 $(FINAL_FILES): $(RESULTS)/final.odb ;
 
@@ -200,6 +209,16 @@ layout-checks: $(RESULTS)/final.odb
 	  $(OPENROAD) -no_init -no_splash -exit -log $(LOGS)/cells_check.log checks/cells_check.tcl < /dev/null
 	CHECK_DEF=$(CURDIR)/$(FINAL_DEF) \
 	  $(OPENROAD) -no_init -no_splash -exit -log $(LOGS)/final_floorplan_check.log checks/floorplan_check.tcl < /dev/null
+
+# cells of the placed and the routed layout by what they serve, and the routed layout's hold buffers by the
+# endpoints that they serve
+.PHONY: layout-reports
+layout-reports: $(RESULTS)/final.odb
+	SIZE_REPORT=$(CURDIR)/$(REPORTS)/size.rpt SIZE_DEFS="$(CURDIR)/$(RESULTS)/5_place.def $(CURDIR)/$(FINAL_DEF)" \
+	  $(OPENROAD) -no_init -no_splash -exit -log $(LOGS)/size.log flow/size.tcl < /dev/null
+	HOLD_REPORT=$(CURDIR)/$(REPORTS)/8_final_hold_buffers.rpt HOLD_DEF=$(CURDIR)/$(FINAL_DEF) \
+	  HOLD_SPEF=$(CURDIR)/$(RESULTS)/final.spef \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(LOGS)/hold_report.log flow/hold_report.tcl < /dev/null
 
 # each bad case must make its check run and report a fault
 LAYOUT_CASES := $(sort $(wildcard tests/cases/clock_*.tcl tests/cases/cells_*.tcl))
@@ -312,6 +331,6 @@ ci:
 signoff: $(RESULTS)/final.gds handoff
 	status=0; \
 	signoff run signoff/pcg.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/pcg || status=1; \
-	$(MAKE) layout-checks layout-check-cases fourstate fourstate-synth || status=1; \
+	$(MAKE) layout-checks layout-check-cases layout-reports fourstate fourstate-synth || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	exit $$status

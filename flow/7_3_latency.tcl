@@ -3,15 +3,13 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_stage 7_2_droute {slow fast}
 
-# mean clock arrival on the routed tree
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results_dir/7_3_latency.spef
+# mean clock arrival on the routed tree, on the parasitics of the extraction step (flow/extract.tcl)
 foreach corner {slow fast} {
   read_spef -corner $corner $results_dir/7_3_latency.spef
 }
 
 # The pin buffer is timed at each size on these parasitics, and the size whose mean arrival comes nearest
-# the target is written out for the trim stage. This session is not saved, since extraction has changed it.
+# the target is written out for the trim stage. This session is not saved.
 set trunk [lsort -dictionary [lmap cell [get_cells clk_trunk*] {get_full_name $cell}]]
 set pin_buffer [get_cells [lindex $trunk 0]]
 set report [open $reports_dir/7_3_latency.rpt w]

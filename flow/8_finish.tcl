@@ -23,20 +23,3 @@ foreach pattern $::env(GDS_ALLOW_EMPTY) {
   puts $listing "empty $pattern"
 }
 close $listing
-
-# extracted timing, each corner on its own parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results_dir/final.spef
-}
-report_stage_timing $reports_dir/8_final_timing.rpt
-
-source $::env(FLOW_DIR)/cells.tcl
-set masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  lappend masters [[$inst getMaster] getName]
-}
-set cells [open $reports_dir/8_final_cells.rpt w]
-puts -nonewline $cells [format_breakdown [cell_breakdown $masters]]
-close $cells
