@@ -80,7 +80,7 @@ Trunk
 -----
 
 Most registers and macro clock pins lie east and north of the entry point. The centroid of the registers of
-``clk`` lies at about (138, 85) um in a core of 259.1 x 162.3 um, just east of the middle. A trunk carries the
+``clk`` lies at about (132, 90) um in a core of 268.1 x 167.9 um, near the middle (run r11). A trunk carries the
 clock from the pin to that point along an L: east along the pin's height on M6, then north on M7. Its nets
 have a non-default rule of double width and double spacing on both layers (``clock_trunk``), and the router
 keeps them and the root net of the tree on those two layers.

@@ -89,7 +89,9 @@ scan (``scan_``)                        south   the eastern half of that gap    
 ======================================  ======  ======================================================  =====
 
 The AXI window of 80.2 um holds 835 slots on M4 and 626 on M6 at two tracks apart, for 604 pins. The east
-edge of 163 um holds 597 pins in over 2,900 slots, and the IOMMU window 312 slots on M5 for 132 pins.
+edge of 163 um holds 597 pins in over 2,900 slots, and the IOMMU window 312 slots on M5 for 132 pins. The pin placer
+puts the descriptor and doorbell pins between y = 26.8 and 123.1 um, next to the logic that
+drives them (run r11; the Integration document lists every interface's span).
 
 Clock entry
 -----------
@@ -153,7 +155,7 @@ through a buffer tree.
 ===========  ============  =================================
 Chains       Clock         Flops (current netlist)
 ===========  ============  =================================
-0 to 15      clk           1,003 or 1,004 each
+0 to 15      clk           1,118 or 1,119 each
 16           ref_clk       1 (the timer toggle)
 ===========  ============  =================================
 

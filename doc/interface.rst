@@ -13,7 +13,9 @@ Ports
 
 Every valid/ready pair transfers a word in each cycle in which both are high at a rising edge of ``clk``. A source
 never withdraws a valid word and never changes it until it is taken. Every input is registered at the boundary and
-every output comes from a register, except for the reset gating described under Resets.
+every output comes from a register, except for the reset gating described under Resets and for the ready inputs.
+A ready input steers the output register of its link in the same cycle, so it passes a few gates before the first
+register, within its port budget.
 
 .. list-table:: Clocks, resets and scan
    :header-rows: 1

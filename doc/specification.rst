@@ -332,7 +332,8 @@ ICG cells whose test enable is ``scan_en``. Scan flops are swapped in after the 
 location after the first global placement: 16 chains in ``clk`` and one in ``ref_clk``, none starting or ending on a
 synchronizer. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
 
-Ports are registered at the boundary, with skid buffers on the valid/ready pairs, because the port budgets
+Ports are registered at the boundary, with skid buffers on the valid/ready pairs (a ready input steers its output
+register in the same cycle), because the port budgets
 (375 to 500 ps outside) leave 415 to 540 ps inside the block. Ports are driven by a ``BUFx4_ASAP7_75t_R`` and loaded
 with 4 fF. The neighbours balance against a clock insertion delay of 350 ps, so the port registers' clock is built
 close to that figure (see Floorplan).
