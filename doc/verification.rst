@@ -349,3 +349,202 @@ Not checked
   control logic. Two survive. The read enable of the odd context bank held high was not found to change any port.
   The tick synchronizer's output inverted adds one tick right after a core reset, which only moves the phase of the
   epochs, because no descriptor can be counted before the first sweep ends.
+
+ECO revision
+------------
+
+The bench of the ECO revision is the base bench with ``eco/tb.patch`` applied to a copy, next to the RTL patch
+(``make eco-sources``). The bench in ``tb/`` is unchanged and stays the bench of the base revision.
+
+Write permission in the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model gives status 2 to a receive request (byte 13, bit 0) on a page whose IOMMU answer has no write permission,
+with the bus address bytes of a translated request. A page that faults gives status 1 whatever its permission bits,
+and the read permission is not used. The IOMMU's answer is fixed when its request is sent, so the model's page table
+holds the bits of the entry for first lookups and for lookups again after a fill alike. Pages keep their random
+permission bits (read 80 %, write 50 %) and requests their random direction, so that every run sends status-2
+descriptors, from 7 in ``latency`` to 1,974 in ``credits``, each compared with the model in all 64 bytes (figure
+``permission_fault_descriptors``).
+
+Checked reads of ``STATUS`` judge ``PERMISSION_FAULT`` from the descriptors and the clears seen. A clear is a
+``STATUS`` write with bit 3 set, and a core reset counts as one. The bit must read 1 when a status-2 descriptor was offered before the read's header was taken
+and the beat of its request came after the response to the last clear. It must read 0 when no status-2 descriptor
+has been offered since the last clear's header was taken and no fetched request that will fault is still in flight.
+Otherwise the read does not judge the bit. This reads the interface as follows: the flag is set between the lookup
+and the first cycle of the descriptor on ``desc_valid``, and a register write takes effect between the cycle its
+header is taken and the cycle of its response. The end-of-run check judges the bit in every run, and the figures
+``permission_status_reads_judged`` and ``permission_status_reads_open`` count the reads.
+
+The permission run
+~~~~~~~~~~~~~~~~~~
+
+``+test=permission`` puts the rule to work in mid-traffic and around the clear. Eight queues run for 1,400 cycles,
+each with four pages of read and write permission 00, 01, 10 and 11, at a ``desc_ready`` of 85 %, with ``STATUS``
+reads and a clear in the traffic. Each of the eight classes of direction, read and write permission must occur at
+least three times. Then the following steps are checked, each by a read of ``STATUS`` that the test judges itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Check
+   * - Sticky flag
+     - The flag reads 1 after the traffic and after a write of 1 to the other sticky bits (0x74). A write of 0x8
+       clears it, and a read offered in the cycle after the write's last word reads 0.
+   * - Fill without write permission
+     - A receive request misses on a page without write permission, with a send on that page, receives on cached
+       pages with and without write permission, a second receive on the page and a send parked behind it. While the
+       answer is held, no descriptor of the queue leaves and the flag reads 0. After the fill exactly three
+       descriptors have status 2 and the flag reads 1.
+   * - IOMMU fault first
+     - Receive and send requests on faulting pages with read 1 and write 0, and with read 0 and write 1, give status
+       1. ``IOMMU_FAULT`` is set and ``PERMISSION_FAULT`` stays 0.
+   * - Faults around a clear
+     - A receive request misses on a new page without write permission, and its answer is released one cycle
+       later in each attempt relative to a clear, from a fault offered 2 cycles before the clear's header is taken
+       to an answer 2 cycles after the clear's response. A first attempt, 40 cycles after the clear, gives the span.
+       A fault offered before the header was taken must leave the flag clear, and one answered after the response
+       must set it. Between the two either outcome is accepted, but the attempts must end with the flag set in some
+       and clear in others. The span holds the fault set in the cycle of the clear and in the cycle after it.
+   * - Traffic again
+     - Traffic with a clear in its midst, a ``STATUS`` read, and the end-of-run checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``permission_faults_in_traffic``
+     - 356
+   * - ``permission_answer_to_offer_cycles`` (IOMMU answer to the fault on ``desc_valid``)
+     - 8
+   * - ``permission_clear_packet_cycles`` (header of the clear taken to its response)
+     - 5
+   * - ``permission_meet_attempts``, ``permission_meet_flag_set``, ``permission_meet_undecided``
+     - 18, 10, 14
+
+On the ECO RTL the flag ends clear while the answer comes up to 3 cycles before the clear's header is taken, and set
+from 2 cycles before it on.
+
+The joined run
+~~~~~~~~~~~~~~
+
+The sign-off command takes twelve runs of a bench, so ``single`` and ``long_latency`` share the run
+``+test=single,long_latency``. A comma list runs its tests one after the other. Before the second test the block and
+its partners are held in reset, and the model, the scoreboard, the partners' state and every random seed return to
+their values at time zero. The test starts at the next multiple of 9.43 us, the common period of ``clk`` (943 ps) and
+``ref_clk`` (10 ns), where both clocks have their phase of time zero, so that each test runs cycle for cycle as it
+does alone. Each test is judged as in the base, and the run passes only if both do. Its figures carry the test name
+as a prefix (``single_cycles``, ``long_latency_cycles``), and ``FIGURE cycles`` is their sum.
+
+Results
+~~~~~~~
+
+The figures below come from the sign-off's function checks on the ECO revision (``signoff run signoff/pcg_eco.toml
+-D build=build/eco_bench --only lock,design,bench,coverage,mutants -j 4``), on commit ffaebea with ``eco/tb.patch``
+as described here, before it was committed. All twelve runs pass in Verilator 5.046, in 10.0 s of processor time
+together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time (s)
+     - Cycles
+     - Status-2 descriptors
+     - Figures
+   * - ``workload``
+     - 0.82
+     - 12,869
+     - 1,210
+     - 500 descriptors per 1,000 cycles
+   * - ``single,long_latency``
+     - 2.07
+     - 10,178 and 15,841
+     - 314 and 1,386
+     - 137 and 392 per 1,000 cycles, as in the separate runs of the base
+   * - ``latency``
+     - 0.15
+     - 2,686
+     - 7
+     - lone request 7 cycles
+   * - ``core_reset``
+     - 0.74
+     - 13,358
+     - 915
+     -
+   * - ``ref_reset``
+     - 2.41
+     - 33,988
+     - 1,303
+     -
+   * - ``index_race``
+     - 0.58
+     - 10,706
+     - 515
+     -
+   * - ``credits``
+     - 1.15
+     - 18,947
+     - 1,974
+     -
+   * - ``miss``
+     - 0.46
+     - 8,879
+     - 820
+     - 5 misses open at the parking limit
+   * - ``sweep``
+     - 0.28
+     - 5,388
+     - 343
+     -
+   * - ``restart``
+     - 0.24
+     - 4,477
+     - 417
+     -
+   * - ``config``
+     - 0.44
+     - 8,842
+     - 347
+     -
+   * - ``permission``
+     - 0.62
+     - 12,722
+     - 726
+     - as above
+
+Coverage reached 99.4 % of lines (998 of 1,004) and 98.2 % of branches (500 of 509). The mutant check caught 28 of
+30 mutants over all modules and 20 of 20 in control logic. The two survivors are those of the base revision (the read
+enable of the odd context bank held high, and the tick synchronizer's output inverted), and no mutant of that draw
+fell in the permission logic.
+
+The bench was also run outside the sign-off on variants of the RTL, each built in Verilator with the bench as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Outcome
+   * - Base revision (no permission rule)
+     - All twelve runs fail, ``permission`` among them, on descriptors with status 0 where 2 is expected.
+   * - ECO RTL with the flag never cleared
+     - ``permission`` fails with 27 errors, among them the read right after the clear; the other runs pass.
+   * - ECO RTL with the rule taking the read permission bit of the entry
+     - ``workload``, ``latency``, ``miss`` and ``permission`` fail, each on the descriptors' status; the others were
+       not run.
+   * - ECO RTL in which a clear wins over a fault in the same cycle
+     - All twelve runs pass. The flag in the attempts around the clear turns from clear to set one attempt later,
+       which the bench cannot tell from a longer path to the flag.
+
+Not checked
+~~~~~~~~~~~
+
+- Which cycle of the block a clear takes effect in, and in which cycle a fault sets the flag, cannot be seen at the
+  ports. The attempts around the clear hold the meeting, but a clear that wins over a fault in its own cycle is not
+  found.
+- The flag is not judged in ``STATUS`` reads made while a fault may be in flight or may have met a clear. In the twelve
+  runs no checked read was left unjudged (``permission_status_reads_open`` is 0), because before each of them either a
+  fault had been offered since the last clear or none could have been set.
