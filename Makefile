@@ -147,7 +147,9 @@ $(HANDOFF)/$(DESIGN).spef: $(RESULTS)/final.spef
 $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/final.gds
 	cp $< $@
 
-handoff: $(HANDOFF)/views.done $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN).gds
+# both revisions, the ECO's in its own folder (functional ECO checks and hand-off, below)
+handoff: $(HANDOFF)/views.done $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN).gds eco-handoff \
+  abstract-compare
 	@for file in $(HANDOFF_FILES); do test -s $$file || { echo "missing $$file"; exit 1; }; done
 
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -310,6 +312,176 @@ $(ECO_DIR)/design.json: design.json $(RTL_SOURCES) $(BENCH_SOURCES) $(ECO_PATCHE
 .PHONY: eco-sources
 eco-sources: $(ECO_DIR)/design.json
 
+# functional ECO layout
+# The patched RTL is synthesized with the base's script and settings. Its netlist is only the reference of the
+# patch: the ECO revision is the base's routed database with the changed cones brought in.
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN).v
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')
+
+$(ECO_SYNTH)/inputs.sha: $(ECO_DIR)/design.json $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(ECO_RTL) $(SYNTH_INPUTS),echo '$(DESIGN) $(PARAMETERS) $(notdir $(ECO_RTL))'; $(SYNTH_VERSION))
+
+$(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha
+	rm -rf $(ECO_SYNTH)/stages
+	SYNTH_TOP=$(DESIGN) SYNTH_PARAMS='$(PARAMETERS)' SYNTH_SOURCES='$(abspath $(ECO_RTL))' \
+	SYNTH_SDC=$(CURDIR)/$(SDC_FUNC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_OUT=$(CURDIR)/$(ECO_SYNTH) \
+	$(synthesize) 2>&1 | tee $(ECO_SYNTH)/synth.log
+
+.PHONY: eco-synth eco eco-equivalence
+eco-synth: $(ECO_NETLIST)
+
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_MATCH := $(ECO_FLOW)/match
+ECO_RESULTS := $(ECO_FLOW)/results
+ECO_REPORTS := $(ECO_FLOW)/reports
+ECO_LOGS := $(ECO_FLOW)/logs
+ABC ?= yosys-abc
+SAT_SOLVER ?= yices-sat
+
+# cones of the changed registers, matched against the base's routed netlist
+ECO_MATCH_INPUTS := $(RESULTS)/final.v $(ECO_NETLIST) flow/eco_match.py flow/settings.tcl
+
+$(ECO_MATCH)/inputs.sha: $(ECO_MATCH_INPUTS) FORCE
+	$(call stamp,$(ECO_MATCH_INPUTS),$(ABC) -c version; $(SAT_SOLVER) --version)
+
+$(ECO_MATCH)/patch.tcl: $(ECO_MATCH)/inputs.sha
+	@mkdir -p $(ECO_LOGS)
+	ABC=$(ABC) SAT_SOLVER=$(SAT_SOLVER) python3 flow/eco_match.py $(RESULTS)/final.v $(ECO_NETLIST) $(ECO_MATCH) \
+	  > $(ECO_LOGS)/eco_match.log 2>&1 || { tail $(ECO_LOGS)/eco_match.log; exit 1; }
+	@tail -1 $(ECO_LOGS)/eco_match.log
+
+# the patch on the base's routed database, through fill and the final files, then extraction and the timing
+# report as for the base
+$(REPORTS)/scan_chains.rpt: $(RESULTS)/4_gplace.odb ;
+
+ECO_INPUTS := $(RESULTS)/final.odb $(REPORTS)/scan_chains.rpt $(ECO_MATCH)/patch.tcl flow/9_eco.tcl flow/extract.tcl \
+  flow/8_report.tcl
+
+$(ECO_RESULTS)/final.sha: $(ECO_INPUTS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(ECO_INPUTS) $(FLOW_COMMON),echo '$(THREADS)'; $(PNR_VERSION))
+
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/final.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) ECO_BASE_RESULTS=$(CURDIR)/$(RESULTS) \
+	ECO_BASE_REPORTS=$(CURDIR)/$(REPORTS) ECO_PATCH=$(CURDIR)/$(ECO_MATCH)/patch.tcl \
+	$(call layout_stage,flow/9_eco.tcl,$(ECO_LOGS)/9_eco.log)
+	$(call extract,$(ECO_RESULTS)/final.def,$(ECO_RESULTS)/final.spef,$(ECO_LOGS)/9_extract.log)
+	RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) \
+	$(call layout_stage,flow/8_report.tcl,$(ECO_LOGS)/9_report.log)
+
+$(addprefix $(ECO_RESULTS)/final.,def v sdc spef) $(ECO_RESULTS)/final_stream.txt $(ECO_REPORTS)/scan_chains.rpt: \
+  $(ECO_RESULTS)/final.odb ;
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb flow/stream.py
+	$(KLAYOUT) -zz -rd inputs_file=$(ECO_RESULTS)/final_stream.txt -rd def_file=$(ECO_RESULTS)/final.def \
+	  -rd out_file=$@.new -r flow/stream.py > $(ECO_LOGS)/stream.log 2>&1 || { tail $(ECO_LOGS)/stream.log; exit 1; }
+	mv $@.new $@
+
+eco: $(ECO_RESULTS)/final.gds
+
+# equivalence of the ECO's routed netlist with the patched RTL
+ECO_EQUIV_DIR := $(ECO_DIR)/equivalence
+ECO_EQUIV_INPUTS := $(ECO_SYNTH)/inputs.sha $(ECO_NETLIST) $(ECO_RESULTS)/final.v $(wildcard tools/equivalence/*)
+
+$(ECO_EQUIV_DIR)/inputs.sha: $(ECO_EQUIV_INPUTS) FORCE
+	$(call stamp,$(ECO_EQUIV_INPUTS),echo '$(DESIGN) $(PARAMETERS)'; $(EQUIV_VERSION))
+
+$(ECO_EQUIV_DIR)/pass: $(ECO_EQUIV_DIR)/inputs.sha
+	rm -f $@
+	$(equivalence_check) $(DESIGN) '$(PARAMETERS)' $(CURDIR)/$(ECO_RESULTS)/final.v $(CURDIR)/$(ECO_SYNTH)/stages \
+	  $(CURDIR)/$(ECO_EQUIV_DIR) $(abspath $(ECO_RTL))
+	touch $@
+
+eco-equivalence: $(ECO_EQUIV_DIR)/pass
+
+# functional ECO checks and hand-off
+# The ECO revision is held to the base's own scripts on its own results, and its floorplan to the base's routed
+# layout. Its views go to a folder of their own.
+ECO_RESULTS ?= $(ECO_DIR)/flow/results
+ECO_REPORTS ?= $(ECO_DIR)/flow/reports
+ECO_LOGS ?= $(ECO_DIR)/flow/logs
+ECO_HANDOFF := $(ECO_DIR)/flow/handoff
+ECO_HANDOFF_FILES := $(patsubst $(HANDOFF)/%,$(ECO_HANDOFF)/%,$(HANDOFF_FILES))
+
+.PHONY: eco-checks eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-scan-shift \
+  eco-handoff abstract-compare abstract-compare-case
+eco-checks: eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-scan-shift \
+  abstract-compare-case
+
+# clock tree at the slow corner on extracted parasitics (the fast corner reported only), and the threshold share
+eco-layout-checks: $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.spef
+	@mkdir -p $(ECO_LOGS)
+	CHECK_DEF=$(CURDIR)/$(ECO_RESULTS)/final.def CHECK_SPEF=$(CURDIR)/$(ECO_RESULTS)/final.spef \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(ECO_LOGS)/clock_check.log checks/clock_check.tcl < /dev/null
+	CHECK_DEF=$(CURDIR)/$(ECO_RESULTS)/final.def CHECK_SPEF=$(CURDIR)/$(ECO_RESULTS)/final.spef CHECK_CORNER=fast \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(ECO_LOGS)/clock_check_fast.log checks/clock_check.tcl < /dev/null
+	CHECK_DEF=$(CURDIR)/$(ECO_RESULTS)/final.def \
+	  $(OPENROAD) -no_init -no_splash -exit -log $(ECO_LOGS)/cells_check.log checks/cells_check.tcl < /dev/null
+
+# floorplan and scan, with the macros and supply nets compared to the base's routed layout, and the bad cases
+# of that comparison; the placed-design run of continuous integration has no base to compare with
+ECO_FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_eco_*.tcl))
+FLOORPLAN_CASES := $(filter-out $(ECO_FLOORPLAN_CASES),$(FLOORPLAN_CASES))
+eco-floorplan-check: $(ECO_RESULTS)/final.def $(FINAL_DEF)
+	@mkdir -p $(ECO_LOGS)
+	$(MAKE) floorplan-check floorplan-check-cases CHECK_DEF=$(ECO_RESULTS)/final.def \
+	  CHECK_BASE_DEF=$(CURDIR)/$(FINAL_DEF) FLOORPLAN_CASES='$(ECO_FLOORPLAN_CASES)' LOGS=$(ECO_LOGS)
+
+# four-state reset simulation on the patched RTL and on the ECO's synthesized netlist
+eco-fourstate: $(ECO_DIR)/design.json
+	$(call four_state,$(ECO_DIR)/fourstate/rtl,$(addprefix $(ECO_SOURCES)/,$(RTL_SOURCES)))
+
+eco-fourstate-synth: $(ECO_NETLIST)
+	$(call four_state,$(ECO_DIR)/fourstate/synth,$(ECO_NETLIST))
+
+# scan shift through every chain of the ECO's final netlist, whose new flops lengthen some chains
+eco-scan-shift: $(ECO_RESULTS)/final.v $(ECO_REPORTS)/scan_chains.rpt
+	$(call scan_shift,$(ECO_DIR)/scan_shift,$(ECO_RESULTS)/final.v,$(ECO_REPORTS)/scan_chains.rpt)
+
+# hand-off views of the ECO revision, one session a view as for the base
+$(ECO_HANDOFF)/views.done: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.spef $(HANDOFF)/model.sdc $(SDC_SHIFT) \
+  flow/views.tcl
+	@mkdir -p $(@D) $(ECO_LOGS)
+	for view in $(VIEW_SESSIONS); do \
+	  VIEW=$$view VIEWS_DIR=$(CURDIR)/$(ECO_HANDOFF) RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
+	  SDC_SHIFT=$(CURDIR)/$(SDC_SHIFT) SDC_MODEL=$(CURDIR)/$(HANDOFF)/model.sdc \
+	  $(call layout_stage,flow/views.tcl,$(ECO_LOGS)/view_$$view.log) || exit 1; \
+	done
+	touch $@
+
+$(ECO_HANDOFF)/$(DESIGN).v: $(ECO_RESULTS)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_HANDOFF)/$(DESIGN).spef: $(ECO_RESULTS)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_HANDOFF)/$(DESIGN).gds: $(ECO_RESULTS)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-handoff: $(ECO_HANDOFF)/views.done $(ECO_HANDOFF)/$(DESIGN).v $(ECO_HANDOFF)/$(DESIGN).spef \
+  $(ECO_HANDOFF)/$(DESIGN).gds
+	@for file in $(ECO_HANDOFF_FILES); do test -s $$file || { echo "missing $$file"; exit 1; }; done
+
+# The ECO revision replaces the base in the parent's layout, so its abstract keeps the base's pins and outline.
+abstract-compare: $(HANDOFF)/views.done $(ECO_HANDOFF)/views.done
+	python3 checks/abstract_compare.py $(HANDOFF)/$(DESIGN).lef $(ECO_HANDOFF)/$(DESIGN).lef
+
+# its bad case: a pin moved in a copy of the base's abstract must fail
+abstract-compare-case: $(HANDOFF)/views.done
+	@mkdir -p $(ECO_LOGS)
+	python3 tests/cases/abstract_pin_moved.py $(HANDOFF)/$(DESIGN).lef $(ECO_DIR)/abstract_pin_moved.lef
+	@log=$(ECO_LOGS)/abstract_pin_moved.log; \
+	if ! python3 checks/abstract_compare.py $(HANDOFF)/$(DESIGN).lef $(ECO_DIR)/abstract_pin_moved.lef > $$log 2>&1 \
+	  && grep -q '^FAIL abstract: pin desc_valid' $$log; \
+	then echo "ok   tests/cases/abstract_pin_moved.py: $$(grep -m1 '^FAIL' $$log)"; \
+	else echo "MISS tests/cases/abstract_pin_moved.py: the compare did not report the moved pin"; exit 1; fi
+
+# the ECO's size from the sign-off report: $(call report_figures,REPORT,FIGURES)
+report_figures = python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+  print(sys.argv[1], *(f"{name} {figures[name]:g}" for name in sys.argv[2:]))' $(1) $(2)
+
 # continuous integration: bench, coverage and mutants, flow through global placement with its failure conditions,
 # equivalence, placement, early sign-off and the floorplan check with its bad cases
 CI_FUNCTION := lock,design,bench,coverage,mutants
@@ -326,11 +498,16 @@ ci:
 	$(MAKE) scan-shift-case
 
 # the whole sign-off from a clean checkout: the layout to GDS and the hand-off views, every check of the
-# sign-off command, then the project's own scripts; one whole run at a time
+# sign-off command, then the project's own scripts; then the same for the ECO revision, built on the base's
+# routed database, with its size from the report; one whole run at a time
 .PHONY: signoff
-signoff: $(RESULTS)/final.gds handoff
+signoff: $(RESULTS)/final.gds $(HANDOFF)/views.done $(addprefix $(HANDOFF)/$(DESIGN),.v .spef .gds)
 	status=0; \
 	signoff run signoff/pcg.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/pcg || status=1; \
 	$(MAKE) layout-checks layout-check-cases layout-reports fourstate fourstate-synth || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
+	$(MAKE) eco handoff || status=1; \
+	signoff run signoff/pcg_eco.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/pcg_eco || status=1; \
+	$(MAKE) --keep-going eco-checks || status=1; \
+	$(call report_figures,$(SIGNOFF_OUT)/pcg_eco/report.json,cells_added cells_moved) || status=1; \
 	exit $$status

@@ -539,6 +539,112 @@ if {$faults == $chain_faults} {
   pass "scan: chains of $lengths flops, scan_en to $enabled pins, at most $widest on a net"
 }
 
+# macros and supply nets against the base layout
+# A revision made on the base's routed database keeps both, and the base is read into a database of its own.
+if {[info exists ::env(CHECK_BASE_DEF)]} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_lef $base_db $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    odb::read_lef $base_db $lef
+  }
+  odb::read_def [$base_db getTech] $::env(CHECK_BASE_DEF)
+  set base_block [[$base_db getChip] getBlock]
+
+  proc macro_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        lassign [$inst getLocation] x y
+        dict set places [$inst getName] "[$master getName] at ([um $x] [um $y]) [$inst getOrient]"
+      }
+    }
+    return $places
+  }
+  proc bounds {box} {
+    return "([um [$box xMin]] [um [$box yMin]]) ([um [$box xMax]] [um [$box yMax]])"
+  }
+  proc supply_shapes {block} {
+    set shapes [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set name [$net getName]
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+              set via [$box getBlockVia]
+            }
+            dict incr shapes "$name via [$via getName] [bounds $box]"
+          } else {
+            dict incr shapes "$name [[$box getTechLayer] getName] [$box getWireShapeType] [bounds $box]"
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            dict incr shapes "$name pin [$bterm getName] [[$box getTechLayer] getName] [bounds $box]"
+          }
+        }
+      }
+    }
+    return $shapes
+  }
+  proc shapes_beyond {shapes other} {
+    set beyond {}
+    dict for {key count} $shapes {
+      set seen [expr {[dict exists $other $key] ? [dict get $other $key] : 0}]
+      for {} {$seen < $count} {incr seen} {
+        lappend beyond $key
+      }
+    }
+    return $beyond
+  }
+
+  set frozen_faults $faults
+  set base_macros [macro_places $base_block]
+  set macros [macro_places $block]
+  if {![dict size $base_macros]} {
+    fail "frozen: the base layout holds no macro"
+  }
+  dict for {name place} $base_macros {
+    if {![dict exists $macros $name]} {
+      fail "frozen: macro $name of the base is missing"
+    } elseif {[dict get $macros $name] ne $place} {
+      fail "frozen: macro $name is [dict get $macros $name], in the base $place"
+    }
+  }
+  foreach name [dict keys $macros] {
+    if {![dict exists $base_macros $name]} {
+      fail "frozen: macro $name is not in the base"
+    }
+  }
+
+  set base_shapes [supply_shapes $base_block]
+  set shapes [supply_shapes $block]
+  if {![dict size $base_shapes]} {
+    fail "frozen: the base layout holds no supply shape"
+  }
+  set missing [shapes_beyond $base_shapes $shapes]
+  set added [shapes_beyond $shapes $base_shapes]
+  foreach key [lrange $missing 0 4] {
+    fail "frozen: supply shape $key of the base is missing"
+  }
+  foreach key [lrange $added 0 4] {
+    fail "frozen: supply shape $key is not in the base"
+  }
+  if {[llength $missing] || [llength $added]} {
+    fail "frozen: [llength $missing] supply shapes of the base missing, [llength $added] added"
+  }
+  if {$faults == $frozen_faults} {
+    pass "frozen: [dict size $macros] macros and [tcl::mathop::+ {*}[dict values $shapes]] supply shapes as in the base"
+  }
+}
+
 if {$faults} {
   puts "FAIL floorplan check: $faults faults"
   exit 1
