@@ -18,53 +18,55 @@ block's ports must be clocked close to that figure, and no sink may be clocked l
 
    * - Target, at the slow corner
      - Limit
-     - Measured (run r11)
+     - Measured (run r13)
    * - insertion delay, latest sink of ``clk``
      - at most 350 ps
-     - 349.0 ps
+     - 348.7 ps
    * - skew, latest minus earliest sink of ``clk``
      - at most 80 ps
-     - 37.7 ps
+     - 36.8 ps
    * - clock arrival at every port register
      - 320 to 350 ps
-     - 324.1 to 349.0 ps, mean 332.6 ps (2,093 registers)
+     - 324.2 to 348.7 ps, mean 332.2 ps (2,093 registers)
 
 A sink is a register clock pin or a macro clock pin. Clock gates are not sinks. A port register is the first
 register behind a data input or the last register before an output, the scan chain ends included. Each
 arrival in the table is taken midway between the early and the late arrival. The 5 % derates are symmetric, so
 this is the arrival of the tree without on-chip variation, which is what the neighbours balance against.
 ``checks/clock_check.tcl`` measures all three on the routed layout with the extracted parasitics of that same
-layout (``final.spef``, which it names in its log, and without which it fails). ``make layout-checks`` runs it
+layout (``final.spef``, which it names in its log, and without which it fails). That SPEF comes from OpenROAD's
+extraction with the platform's via cut resistances, the same parasitics that the sign-off command reads (run
+r13 found the tree 3.8 ps later on them than on the router's own extraction, which leaves the cuts at zero). ``make layout-checks`` runs it
 at the slow corner, where it judges, and at the fast corner, where it only reports. With the derates, and at the
 fast corner, the same layout gives:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run r11
+   * - Run r13
      - SS, midway
      - SS, with derates
      - FF, midway
      - FF, with derates
    * - earliest sink (a template macro's clock pin)
-     - 311.3 ps
-     - 288.6 ps (early)
-     - 190.4 ps
-     - 177.1 ps (early)
+     - 311.9 ps
+     - 289.1 ps (early)
+     - 191.6 ps
+     - 178.2 ps (early)
    * - latest sink (``u_descriptor_link.sent_entry[15]``)
-     - 349.0 ps
-     - 376.8 ps (late)
-     - 210.8 ps
-     - 226.4 ps (late)
+     - 348.7 ps
+     - 376.6 ps (late)
+     - 211.4 ps
+     - 227.7 ps (late)
    * - spread
-     - 37.7 ps
-     - 88.2 ps
-     - 20.4 ps
-     - 49.2 ps
+     - 36.8 ps
+     - 87.5 ps
+     - 19.8 ps
+     - 49.5 ps
    * - port registers, range and mean
-     - 324.1 to 349.0 ps, 332.6 ps
+     - 324.2 to 348.7 ps, 332.2 ps
      -
-     - 195.9 to 210.8 ps, 203.9 ps
+     - 195.7 to 211.4 ps, 204.4 ps
      -
 
 The derated spread is no skew that a path sees, since a path takes the early and the late arrival of two sinks
@@ -72,8 +74,8 @@ only beyond their common branch. Sign-off's slack check applies the derates on e
 
 The two windows leave less room than the skew limit suggests. The latest sink must be within 350 ps and the
 earliest port register no earlier than 320 ps, so the port registers and every later sink must fit in 30 ps.
-In the routed tree of run r11 they span 24.9 ps, which leaves 5.1 ps of margin in all, 4.1 ps at the early
-end and 1.0 ps at the late end. The macros, clocked ahead
+In the routed tree of run r13 they span 24.5 ps, which leaves 5.5 ps of margin in all, 4.2 ps at the early
+end and 1.3 ps at the late end. The macros, clocked ahead
 on purpose, are the earliest sinks.
 
 Trunk

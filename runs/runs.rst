@@ -147,3 +147,13 @@ Each row is one run of the flow. Slack is at the slow corner (SS) unless noted, 
      - not read
      - 75,664
      - 12,758
+   * - r13, extraction with via resistance, SIGNOFF PASS
+     - 1688712, flow of d30e735
+     - GDS
+     - +37.3
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 79,698
+     - 12,985

@@ -9,32 +9,32 @@ with twelve SRAM macros. The specification is in `doc/specification.rst`, the po
 
 ![placed layout](runs/pictures/layout_small.png)
 
-The base revision is **signed off**: `make signoff` on a clean clone of commit 81b967a gave SIGNOFF PASS with 30
-checks passed, and the project's own scripts passed on the same layout (run r11, `runs/r11_signoff_pass.rst`). Its
-RTL is frozen at commit 1688712. The functional ECO (`pcg_eco`, the write-permission rule) is being built on that
-routed database and is not signed off yet.
+The base revision is **signed off**: `make signoff` on a clean clone of commit d30e735 gave SIGNOFF PASS with 30
+checks passed, and the project's own scripts passed on the same layout (run r13, `runs/r13_via_resistance.rst`). Its
+RTL is frozen at commit 1688712. The functional ECO (`pcg_eco`, the write-permission rule) is built on that routed
+database by a scripted stage; its sign-off is below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | +37.2 ps (func) | r11, sign-off slack check |
-| Hold at FF with 8 ps uncertainty | slack >= 0 | +4.3 ps (func and shift) | r11, sign-off slack check |
-| Port budgets: AXI 470, IOMMU 500, links 375, configuration 425 ps | from the mean clock arrival | port registers within 17.0 ps of their mean; sdc and constrained checks pass | r11, sign-off clocks check |
-| Clock insertion delay at SS, midway between early and late arrival | at most 350 ps | 349.0 ps (376.8 ps latest late arrival with the 5% derates; 210.8 ps at FF) | r11, own clock check |
-| Clock skew at SS, midway | at most 80 ps | 37.7 ps (20.4 ps at FF) | r11, own clock check |
-| Port registers' clock (neighbours balance at 350 ps) | 320 to 350 ps | 324.1 to 349.0 ps, mean 332.6 ps | r11, own clock check |
-| SLVT share | at most 35% of cells | 3.2% | r11, own cell check |
-| Starting utilization, aspect | 52%, 1.6 : 1 | 51.99%, 1.596 | r11, floorplan check |
-| Outline | die at most 46,000 um2 | 45,972.9 um2 (270.27 x 170.10 um) | r11, sign-off goals |
-| Routing layers | M1 to M7 | M1 to M7, no overflow, no violation; routing, grid, placement and macros checks pass | r11 |
-| Static IR drop, 3 mW per SRAM | at most 3% per rail | 1.26% (VDD), 1.12% (VSS), an estimate | r11, sign-off ir check |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on the command's sampled windows; LVS by tracing, the kit has no LVS deck) | r11 |
-| Sustained workload | at least 450 per 1,000 cycles with one lane | 500 | r11, bench run workload |
-| Lone request, read beat to desc_valid | at most 8 cycles | 7 cycles | r11, bench run latency |
-| Testbench runs, RTL and gate level | all pass | 12 of 12 on the RTL, the synthesized and the final netlist | r11, bench and gatesim |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | r11, coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | r11, mutants check |
-| Power on the workload | none | 100.2 mW at TT, an estimate | r11, power check |
-| Placed cells | about 50,000 (estimate) | 69,496 placed, 79,698 routed (below) | r11, `flow/size.tcl` |
+| Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | +37.3 ps (func) | r13, sign-off slack check |
+| Hold at FF with 8 ps uncertainty | slack >= 0 | +4.3 ps (func and shift) | r13, sign-off slack check |
+| Port budgets: AXI 470, IOMMU 500, links 375, configuration 425 ps | from the mean clock arrival | port registers within 17.0 ps of their mean; sdc and constrained checks pass | r13, sign-off clocks check |
+| Clock insertion delay at SS, midway between early and late arrival | at most 350 ps | 348.7 ps (376.6 ps latest late arrival with the 5% derates; 211.4 ps at FF) | r13, own clock check |
+| Clock skew at SS, midway | at most 80 ps | 36.8 ps (19.8 ps at FF) | r13, own clock check |
+| Port registers' clock (neighbours balance at 350 ps) | 320 to 350 ps | 324.2 to 348.7 ps, mean 332.2 ps | r13, own clock check |
+| SLVT share | at most 35% of cells | 3.2% | r13, own cell check |
+| Starting utilization, aspect | 52%, 1.6 : 1 | 51.99%, 1.596 | r13, floorplan check |
+| Outline | die at most 46,000 um2 | 45,972.9 um2 (270.27 x 170.10 um) | r13, sign-off goals |
+| Routing layers | M1 to M7 | M1 to M7, no overflow, no violation; routing, grid, placement and macros checks pass | r13 |
+| Static IR drop, 3 mW per SRAM | at most 3% per rail | 1.26% (VDD), 1.12% (VSS), an estimate | r13, sign-off ir check |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on the command's sampled windows; LVS by tracing, the kit has no LVS deck) | r13 |
+| Sustained workload | at least 450 per 1,000 cycles with one lane | 500 | r13, bench run workload |
+| Lone request, read beat to desc_valid | at most 8 cycles | 7 cycles | r13, bench run latency |
+| Testbench runs, RTL and gate level | all pass | 12 of 12 on the RTL, the synthesized and the final netlist | r13, bench and gatesim |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | r13, coverage check |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | r13, mutants check |
+| Power on the workload | none | 100.2 mW at TT, an estimate | r13, power check |
+| Placed cells | about 50,000 (estimate) | 69,496 placed, 79,698 routed (below) | r11 and r13 (same cells), `flow/size.tcl` |
 
 The clock figures are the arrivals midway between the early and the late arrival, which is the tree without the
 5% derates (see `doc/clocking.rst`). Figures that rest on the SRAMs' typical-only views are estimates.
@@ -102,14 +102,14 @@ full RTL with one lane, frozen at commit 1688712; the testbench and transaction 
 the RTL and on both netlists; the constraints for both modes; the flow from synthesis to a routed and merged GDS
 with the designed clock tree, and the hand-off views of the base (GDS, LEF, Liberty at three corners, netlist,
 SPEF and SDC for each mode); SIGNOFF PASS on the base revision with every check of the sign-off command and the
-project's own floorplan, scan, clock, cell, four-state and scan shift checks, each with its bad cases (run r11);
+project's own floorplan, scan, clock, cell, four-state and scan shift checks, each with its bad cases (runs r11 and r13);
 coverage and mutants in CI.
 
 Open:
 
 - The functional ECO `pcg_eco`: its RTL and bench patches, the ECO stage on the base's routed database, its
   sign-off, its hand-off views and the integration notes.
-- Hold at the fast corner has 4.3 ps of margin and the clock insertion delay 1 ps; the ECO keeps the tree.
+- Hold at the fast corner has 4.3 ps of margin and the clock insertion delay 1.3 ps; the ECO keeps the tree.
 - 9,447 hold buffers stand in the base, 5,752 of them on shift paths between flops on different clock leaves.
   Chains ordered by leaf cut those to 919 but cost 11.8 ps of setup and 0.5 ps of insertion margin, so that layout
   was not kept (`runs/r12_scan_leaves.rst`).
@@ -118,5 +118,6 @@ Open:
 - The visit model at 3 queues is cut down (one credit for two of the queues, one queue switched, configuration
   accesses only as pending-bit clears) to finish within five minutes; the specification lists what it leaves out.
 
-The figures come from run r11, made from commit 81b967a on the RTL of commit 1688712, unless the table names
-another run.
+The figures come from run r13, made from commit d30e735 on the RTL of commit 1688712, unless the table names
+another run. Run r11 (commit 81b967a) passed sign-off on the layout of the uncorrected extraction, whose tree
+read 3.8 ps early; the project's clock check then missed the 350 ps cap on the sign-off command's parasitics.
