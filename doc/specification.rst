@@ -404,12 +404,32 @@ Functional ECO
 --------------
 
 After netlist freeze, a hit on an entry without write permission, for a receive request, becomes a fault. The
-request goes out as an error descriptor with status 2, and ``STATUS.PERMISSION_FAULT`` is set. The base revision
-already sends error descriptors for faults that the IOMMU reports, with a sticky status bit, so the change adds a
-second cause to an existing path: about 60 gates and 2 flops in the hit logic between the translation macros. It is
-made on the routed database with at most 150 cells added and 300 moved. Clock tree, macros, pins and power grid stay
-frozen, the new flops join existing clock leaves and scan chains, and the patched netlist is proved equal to the
-changed RTL.
+request goes out as an error descriptor with status 2, and ``STATUS.PERMISSION_FAULT`` is set (Interface, section
+Write permission, which also settles that an IOMMU fault wins). The base revision already sends error descriptors
+for faults that the IOMMU reports, with a sticky status bit, so the change adds a second cause to an existing path
+in the hit logic of cycle 3: the write permission of the selected way, the request's direction, and two registers,
+the fault event (``u_translation_cache.permission_fault_event``) and the sticky flag
+(``u_cfg_decoder.status_permission_fault``). The status byte leaves the hit logic without a register, so no
+pipeline stage is added.
+
+The base revision's RTL, bench and scripts stay as they are, so that make rebuilds the base database. The RTL and
+bench changes are ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy in the build folder. The ECO
+is a scripted stage on the base's routed database:
+
+#. The patched RTL is synthesized with the base's script and settings.
+#. ``flow/eco_match.py`` cuts both netlists at registers, macros and ports, which match by name, and proves by SAT
+   which nets of the new netlist equal (or are the inverse of) a net of the routed base. Only the cells between
+   those nets and the changed register inputs are copied, with an inverter where a match is inverted.
+#. ``flow/9_eco.tcl`` brings those cells in by name, places them beside the pins they connect to with every base
+   cell locked, sweeps the base gates that drive nothing afterwards, hangs each new register on the clock leaf net
+   next to it and into the scan chain between two neighbouring flops, repairs setup and hold, routes the touched
+   nets incrementally, fills the rows and writes the final database. Extraction and the timing report follow as
+   for the base.
+
+Clock tree, macros, pins, power grid and outline stay frozen. The ECO revision has its own sign-off configuration,
+``signoff/pcg_eco.toml``, with the same locked limits, a ``[frozen]`` table against the base's routed layout and
+its own goals of at most 150 cells added and 300 moved. The project's floorplan check compares its macros and
+supply shapes with the base.
 
 .. include:: units/pcg.rst
 .. include:: units/cfg_decoder.rst

@@ -254,8 +254,19 @@ proc chain_of {inst} {
   error "no scan_in port ahead of [$inst getName]"
 }
 
-# New flops take the clock leaf net of the nearest register on the same clock, that register's scan enable
-# net, and the place in its chain just ahead of it.
+# chain lengths of the base
+set chain_lengths [dict create]
+set base_chains [open $::env(ECO_BASE_REPORTS)/scan_chains.rpt]
+while {[gets $base_chains line] >= 0} {
+  if {[regexp {^(\d+)\s+(\S+)\s+(\d+)\s} $line -> index clock flops]} {
+    dict set chain_lengths $index [list $clock $flops]
+  }
+}
+close $base_chains
+
+# New flops take the clock leaf net and the scan enable net of the nearest register on the same clock. Each goes
+# into the chain just ahead of the nearest register that sits in one of the shortest chains of its clock, so
+# that the chains stay within one flop of each other.
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && $inst ni $new_registers} {
@@ -267,23 +278,35 @@ set chain_heads [dict create]
 foreach row $eco_clocks {
   lassign $row name pin source
   set inst [$block findInst $name]
-  set best ""
-  foreach other $scan_flops {
-    set clock [[$other findITerm CLK] getNet]
-    if {[clock_source $clock] ne $source} {
-      continue
-    }
-    set gap [distance $inst $other]
-    if {$best eq "" || $gap < $best_gap} {
-      set best $other
-      set best_gap $gap
+  set shortest ""
+  dict for {index entry} $chain_lengths {
+    lassign $entry clock flops
+    if {$clock eq $source && ($shortest eq "" || $flops < $shortest)} {
+      set shortest $flops
     }
   }
-  if {$best eq ""} {
+  set near {}
+  foreach other $scan_flops {
+    if {[clock_source [[$other findITerm CLK] getNet]] eq $source} {
+      lappend near [list [distance $inst $other] $other]
+    }
+  }
+  set near [lsort -real -index 0 $near]
+  set best [lindex $near 0 1]
+  set best_chained ""
+  foreach entry $near {
+    set other [lindex $entry 1]
+    if {[lindex [dict get $chain_lengths [chain_of $other]] 1] == $shortest} {
+      set best_chained $other
+      break
+    }
+  }
+  if {$best eq "" || $best_chained eq ""} {
     error "no register of clock $source for $name"
   }
   [$inst findITerm $pin] connect [[$best findITerm CLK] getNet]
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  set best $best_chained
   set next_in [$best findITerm SI]
   set ahead [$next_in getNet]
   $next_in disconnect
@@ -291,6 +314,7 @@ foreach row $eco_clocks {
   $next_in connect [[$inst findITerm QN] getNet]
   set chain [chain_of $inst]
   dict incr inserted $chain
+  dict set chain_lengths $chain [list $source [expr {[lindex [dict get $chain_lengths $chain] 1] + 1}]]
   dict set chain_heads [$best getName] $name
   puts "register $name on [[[$inst findITerm CLK] getNet] getName], in chain $chain ahead of [$best getName]"
 }
