@@ -611,7 +611,8 @@ The revision is made on the base's routed database. Pins, outline, clock tree, m
 the base, so the abstract, the pin tables and the supply straps above hold for it, and it takes the base's place in
 the NIC. Its two new registers, ``u_translation_cache.permission_fault_event`` and
 ``u_cfg_decoder.status_permission_fault``, hang on existing clock leaf nets and join existing scan chains. A chain
-that takes one of them grows by one flop and so changes its polarity, and one that takes both grows by two. Its
+that takes one of them grows by one flop and so changes its polarity. Each new flop joins one of the shortest
+chains of its clock, so the chains stay within one flop of each other. Its
 sign-off configuration freezes the ports, pins, pin order, outline and clock tree against the base's routed DEF
 and allows at most 150 cells added and 300 moved.
 
@@ -619,13 +620,18 @@ and allows at most 150 cells added and 300 moved.
 base's model constraints. It then compares the ECO revision's abstract with the base's
 (``checks/abstract_compare.py``), which must find the same pins and outline.
 
-Its clock arrivals, port slack, chain lengths and polarities, power and IR drop are left open here, and figures
-of the ECO revision follow its sign-off run.
+On the layout of run 14 (``runs/r14_eco.rst``) the patch added 24 cells (13 gates, 2 flops, 4 inverters and 5
+repair buffers), removed 5 and moved none. The new flops joined chains 6 and 10, which now hold 1,119 flops each,
+on the leaf nets ``clknet_leaf_169`` and ``clknet_leaf_173``. The project's clock check gives the same tree as the
+base's: 17,915 sinks from 311.9 to 348.7 ps at SS, mean 331.8 ps, skew 36.8 ps, port registers 324.2 to 348.7 ps.
+The flow's timing of that layout is +32.2 ps of setup at SS and +4.9 ps of hold at FF. The abstract of the first
+ECO layout matched the base's pins and outline (1,444 pins, 1,592 shapes). The sign-off run of the ECO revision
+is recorded in run 14; a single ``make signoff`` of both revisions from a clean checkout is still to be run.
 
 Open items
 ----------
 
-- The ECO revision has no recorded layout, views or sign-off run yet.
+- The ECO revision has no ``make signoff`` of both revisions from a clean checkout yet (run 14).
 - The margins that the ECO revision keeps are small. In run r13 the latest sink of ``clk`` is 1.3 ps under
   350 ps, the earliest port register 4.2 ps over 320 ps, and hold at FF has 4.3 ps, an estimate.
 - The abstract, the timing models and the written constraints have been read back by no check of the project, and

@@ -157,3 +157,13 @@ Each row is one run of the flow. Slack is at the slow corner (SS) unless noted, 
      - 0
      - 79,698
      - 12,985
+   * - r14, ECO on run 13's database
+     - patches of d288297, stage of 62e80a3 and 38abfa8
+     - GDS
+     - +35.6
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 79,717
+     - 12,800

@@ -39,6 +39,29 @@ database by a scripted stage; its sign-off is below.
 The clock figures are the arrivals midway between the early and the late arrival, which is the tree without the
 5% derates (see `doc/clocking.rst`). Figures that rest on the SRAMs' typical-only views are estimates.
 
+### ECO revision
+
+The ECO revision `pcg_eco` adds the write-permission rule (`doc/interface.rst`, section Write permission) as
+patches in `eco/` and a scripted stage on the base's routed database (`make eco`, `flow/9_eco.tcl`). It is signed
+off by `signoff/pcg_eco.toml`, which holds it to the same locked limits, a `[frozen]` table against the base and
+its own goals (run r14, `runs/r14_eco.rst`).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells added by the patch | at most 150 | 24 (13 gates, 2 flops, 4 inverters, 5 repair buffers) | r14, sign-off frozen |
+| Cells moved | at most 300 | 0 | r14, sign-off frozen |
+| Ports, pins and their order, outline, clock tree | unchanged but the 2 new sinks | pass | r14, sign-off frozen |
+| Macros and supply shapes | unchanged | 12 macros and 103,954 supply shapes as in the base | r14, own floorplan check |
+| Equivalence with the patched RTL | proved | equiv and rtl pass; the equivalence checker proves it | r14 |
+| Testbench, 12 runs with `permission` | all pass | 12 of 12; coverage 99.4% / 98.2%; mutants 28 of 30, 20 of 20 | r14, sign-off bench, coverage, mutants |
+| Clock insertion, skew, port registers | as the base | 348.7 ps, 36.8 ps, 324.2 to 348.7 ps | r14, own clock check |
+| Scan chains | within one flop | 8 chains of 1,118 and 8 of 1,119 in `clk`; shift passes | r14, own checks |
+
+The ECO revision is **not signed off yet**. Its whole sign-off on the first layout of the stage (run r14) passed
+29 checks and failed only the record, since `runs/signoff.csv` has no row for `pcg_eco` until a run with
+`--record` writes one. The stage then changed to keep the scan chains balanced; its second layout passed the
+frozen, equivalence and slack checks and the project's own checks, and awaits the release run.
+
 The block places at about 70,000 cells instead of the first estimate of about 50,000. Counted by what they serve
 (`flow/size.tcl`, layout of run r11):
 
@@ -61,18 +84,22 @@ The block places at about 70,000 cells instead of the first estimate of about 50
     make ci          # the test command of continuous integration
     make place       # synthesis through detailed placement
     make gds         # through the clock tree, routing and the merged GDS
-    make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode
-    make signoff     # the whole sign-off and the project's own scripts, outside CI
+    make eco         # the functional ECO on the base's routed database, through its GDS
+    make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode, both revisions
+    make signoff     # both revisions: the whole sign-off and the project's own scripts, outside CI
     make model       # the protocol models (needs the rumur package), outside CI
 
 `make ci` runs the testbench, its coverage and the mutants under the sign-off command
 (`signoff run signoff/pcg.toml --only lock,design,bench,coverage,mutants`), the flow through global placement with
 its failure conditions, the equivalence proof of that netlist against the RTL, detailed placement, the early
 sign-off on the placed DEF, the floorplan and scan check with its bad cases, the four-state reset simulation and the
-scan shift simulation with its bad case. It took 20 minutes on a clean clone of commit 6faa9cc. Results go to
-`build/`, which should be a link to a scratch folder. `make signoff` rebuilds the layout and the hand-off views,
-runs the whole sign-off, and then the project's own clock, cell, floorplan, four-state and scan shift checks on the
-routed layout.
+scan shift simulation with its bad case. It took 20.5 minutes on a clean clone of commit 43e05a6. Results go to
+`build/`, which should be a link to a scratch folder. `make signoff` rebuilds the base's layout and hand-off views,
+runs the whole sign-off and then the project's own clock, cell, floorplan, four-state and scan shift checks and the
+size and hold buffer reports on the routed layout; it then builds the ECO revision on that database with its
+views, signs it off with `signoff/pcg_eco.toml`, runs the same scripts on it (the floorplan check also against
+the base, and the abstracts of both revisions compared), and prints the ECO's cells added and moved. The
+integration notes for the NIC's top level are in `doc/integration.rst`.
 
 The project needs the sign-off command `signoff` installed on the machine; only its verdict SIGNOFF PASS counts as
 signed off. Which tool runs each step, with versions, is in `tools/README.rst`. The ASAP7 platform is read from
@@ -103,13 +130,19 @@ the RTL and on both netlists; the constraints for both modes; the flow from synt
 with the designed clock tree, and the hand-off views of the base (GDS, LEF, Liberty at three corners, netlist,
 SPEF and SDC for each mode); SIGNOFF PASS on the base revision with every check of the sign-off command and the
 project's own floorplan, scan, clock, cell, four-state and scan shift checks, each with its bad cases (runs r11 and r13);
-coverage and mutants in CI.
+coverage and mutants in CI; the ECO revision's RTL and bench patches, its stage on the routed base with the
+patch found by SAT, its own checks and hand-off views, and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- The functional ECO `pcg_eco`: its RTL and bench patches, the ECO stage on the base's routed database, its
-  sign-off, its hand-off views and the integration notes.
-- Hold at the fast corner has 4.3 ps of margin and the clock insertion delay 1.3 ps; the ECO keeps the tree.
+- Release 1.0: one `make signoff` of both revisions from a clean checkout, ending in SIGNOFF PASS for `pcg` and
+  `pcg_eco` with the project's own scripts passing, has not been run. The ECO revision was signed off on the first
+  layout of its stage (run r14); the stage then changed to keep the chains balanced, and its second layout passed
+  the frozen, own clock, floorplan and scan checks but not yet a whole sign-off.
+- The ECO bench cannot tell from the ports whether a clear or a fault wins in the same cycle of the permission
+  flag; the planted fault of a winning clear passed (`doc/verification.rst`, ECO revision).
+- On the parasitics with via resistance, hold at FF has 4.3 ps of margin, the latest sink 1.3 ps under its cap
+  and the earliest port register 4.2 ps over its floor; the ECO keeps the tree.
 - 9,447 hold buffers stand in the base, 5,752 of them on shift paths between flops on different clock leaves.
   Chains ordered by leaf cut those to 919 but cost 11.8 ps of setup and 0.5 ps of insertion margin, so that layout
   was not kept (`runs/r12_scan_leaves.rst`).
