@@ -152,6 +152,21 @@ handoff: $(HANDOFF)/views.done $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef 
   abstract-compare
 	@for file in $(HANDOFF_FILES); do test -s $$file || { echo "missing $$file"; exit 1; }; done
 
+# the views read back: pins of abstract, models and netlist alike, and the models' delays in corner order
+.PHONY: views-check views-check-case
+views-check: $(HANDOFF)/views.done $(HANDOFF)/$(DESIGN).v
+	python3 checks/views_check.py $(HANDOFF) $(DESIGN)
+
+# its bad case: a fast model with the slow corner's delays must fail
+views-check-case: $(HANDOFF)/views.done $(HANDOFF)/$(DESIGN).v
+	@mkdir -p $(LOGS)
+	python3 tests/cases/views_fast_from_slow.py $(HANDOFF) $(FLOW_BUILD)/views_fast_from_slow $(DESIGN)
+	@log=$(LOGS)/views_fast_from_slow.log; \
+	if ! python3 checks/views_check.py $(FLOW_BUILD)/views_fast_from_slow $(DESIGN) > $$log 2>&1 \
+	  && grep -q '^FAIL .* not in corner order' $$log; \
+	then echo "ok   tests/cases/views_fast_from_slow.py: $$(grep -m1 '^FAIL' $$log)"; \
+	else echo "MISS tests/cases/views_fast_from_slow.py: the check did not report the corner order"; exit 1; fi
+
 floorplan: $(RESULTS)/1_floorplan.odb
 pdn: $(RESULTS)/2_pdn.odb
 scan: $(RESULTS)/3_scan.odb
@@ -405,9 +420,12 @@ ECO_HANDOFF := $(ECO_DIR)/flow/handoff
 ECO_HANDOFF_FILES := $(patsubst $(HANDOFF)/%,$(ECO_HANDOFF)/%,$(HANDOFF_FILES))
 
 .PHONY: eco-checks eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-scan-shift \
-  eco-handoff abstract-compare abstract-compare-case
+  eco-handoff abstract-compare abstract-compare-case eco-views-check
 eco-checks: eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-scan-shift \
-  abstract-compare-case
+  abstract-compare-case eco-views-check
+
+eco-views-check: eco-handoff
+	python3 checks/views_check.py $(ECO_HANDOFF) $(DESIGN)
 
 # clock tree at the slow corner on extracted parasitics (the fast corner reported only), and the threshold share
 eco-layout-checks: $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.spef
@@ -504,7 +522,8 @@ ci:
 signoff: $(RESULTS)/final.gds $(HANDOFF)/views.done $(addprefix $(HANDOFF)/$(DESIGN),.v .spef .gds)
 	status=0; \
 	signoff run signoff/pcg.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/pcg || status=1; \
-	$(MAKE) layout-checks layout-check-cases layout-reports fourstate fourstate-synth || status=1; \
+	$(MAKE) layout-checks layout-check-cases layout-reports fourstate fourstate-synth views-check views-check-case \
+	  || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) eco handoff || status=1; \
 	signoff run signoff/pcg_eco.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/pcg_eco || status=1; \
