@@ -420,12 +420,21 @@ ECO_HANDOFF := $(ECO_DIR)/flow/handoff
 ECO_HANDOFF_FILES := $(patsubst $(HANDOFF)/%,$(ECO_HANDOFF)/%,$(HANDOFF_FILES))
 
 .PHONY: eco-checks eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-scan-shift \
-  eco-handoff abstract-compare abstract-compare-case eco-views-check
+  eco-handoff abstract-compare abstract-compare-case eco-views-check eco-slack eco-slack-case
 eco-checks: eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-scan-shift \
-  abstract-compare-case eco-views-check
+  abstract-compare-case eco-views-check eco-slack eco-slack-case
 
 eco-views-check: eco-handoff
 	python3 checks/views_check.py $(ECO_HANDOFF) $(DESIGN)
+
+# the stage repairs but does not stop on a miss, so its extracted timing is held to zero slack here
+eco-slack: $(ECO_RESULTS)/final.odb
+	python3 checks/slack_check.py $(ECO_REPORTS)/8_final_timing.rpt
+
+eco-slack-case:
+	@if ! python3 checks/slack_check.py tests/cases/slack_negative_hold.rpt > /dev/null; \
+	then echo "ok   tests/cases/slack_negative_hold.rpt: the negative hold slack fails"; \
+	else echo "MISS tests/cases/slack_negative_hold.rpt: the negative hold slack passed"; exit 1; fi
 
 # clock tree at the slow corner on extracted parasitics (the fast corner reported only), and the threshold share
 eco-layout-checks: $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.spef
