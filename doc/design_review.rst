@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan
 added cases S1 to S5. Rows A1 to A3 come from changes made during design, reviewed in the same way. Rows B1 to B4
-come from a reading of the frozen base revision's layout and records. Each row gives the failing case, its severity, the fix now in the specification, and the
-testbench run (``+test=NAME``) or flow run that covers it. A row whose run does not exist yet or fails is marked as a
-miss.
+come from a reading of the frozen base revision's layout and records, and rows C1 to C4 from a reading of the
+functional ECO's plan against the requirements, made in the same way. Each row gives the failing case, its
+severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it. A
+row whose run does not exist yet or fails is marked as a miss.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +197,37 @@ miss.
        fails with the bar removed (trace ``model_visit_three_no_bar``). What the cut leaves out is listed in the
        specification.
      - ``make model`` (visit3 and its failing variants)
+   * - C1
+     - Two receive requests miss on one page of a full set and take ways 1 and 2. The IOMMU answers the first with
+       write permission, then makes the page read-only and answers the second without it. The second request's
+       lookup again hits both ways, takes the lower one and goes out with status 0 and the first answer's frame.
+       The Interface said that each lookup applies the answer given to it.
+     - medium
+     - The Interface states that the lowest of the ways that hold a page is used, with its frame and permission,
+       that entries keep the IOMMU's answers until the next sweep, and that software must write
+       ``CONTROL.INVALIDATE`` after the IOMMU withdraws write permission or changes a frame. The RTL already
+       selects the lower way.
+     - miss: no testbench run changes a page's permission between two fills
+   * - C2
+     - A permission fault is looked up in cycle t, sets the flag in t + 2, and its descriptor waits for
+       ``desc_ready`` until t + 20. A clear that takes effect in t + 5 leaves the flag at 0 while a status-2
+       descriptor is still to leave. The rule for a fault in the cycle of a clear was given in cycles that no port
+       shows.
+     - low
+     - The Interface gives the flag's cycle against the lookup and ``desc_valid``, states that a set and a clear in
+       one cycle leave it set, and tells software that a clear can take away the flag of a descriptor in flight.
+     - ``permission`` (a request in the first cycle after the clear); miss: the bench cannot see which wins when
+       the set and the clear meet in one cycle
+   * - C3
+     - A reader of the configuration decoder's section expects ``STATUS`` bit 3 to read 0 in the ECO revision too.
+     - low
+     - The section says that bit 3 reads 0 in the base revision and is sticky in the ECO revision.
+     - ``permission``
+   * - C4
+     - The plan hung each new register on the clock leaf net next to it. Where that leaf lies behind the clock
+       gate of a configuration register, the sticky flag would be clocked only on writes to that register, and a
+       one-cycle event would be lost.
+     - low
+     - The plan names the nearest leaf of the register's own clock source, the clock port or the clock gate that
+       it has in the new netlist, which is what the ECO stage does.
+     - run r14 (equivalence of the ECO netlist with the patched RTL)

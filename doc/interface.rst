@@ -343,9 +343,16 @@ for a receive request (direction bit 1), is a permission fault. This holds for a
 again of a parked request after its fill. The request is sent as an error descriptor with status 2 in its place in
 ring order, and it counts like any other descriptor for credits and doorbells. Its bus address bytes hold the page
 frame of the entry that was hit, as for a translated request, and must not be used. ``STATUS.PERMISSION_FAULT`` is
-set, at the latest in the cycle in which the descriptor is valid on ``desc_valid``, and stays set until software
-writes 1 to it. A fault in the cycle of that write sets it again. A send request, and any request that hits an entry
-with write permission, is translated as in the base revision. The read permission is not checked in either revision.
+set two cycles after the lookup, which is at the latest the first cycle in which the descriptor is valid on
+``desc_valid``, and stays set until software writes 1 to it. Where the flag is set and cleared in the same cycle,
+it stays set. A clear can therefore take away the flag of a fault whose descriptor has not yet left, and software
+that clears the flag must allow for descriptors in flight. A send request, and any request that hits an entry with
+write permission, is translated as in the base revision. The read permission is not checked in either revision.
+
+Where a page stands in two ways of its set (section Requests that meet, two misses on one page), the lowest of
+those ways is used, with its page frame and its write permission. The entries keep the IOMMU's answers until the
+next sweep, so software must write ``CONTROL.INVALIDATE`` after the IOMMU withdraws write permission from a page or
+changes its frame. Until that sweep ends, a lookup may use an answer given before the change.
 
 Only one status is given. A response with the fault bit set writes no entry, and the request that it answers is
 sent with status 1 whatever the permission bits of the response, so an IOMMU fault wins over a permission fault. A
@@ -618,7 +625,7 @@ Meeting requests
      - The response is discarded and its request sent again after the sweep.
    * - Two misses on one page
      - Each sends its own IOMMU request, and each response writes an entry. A page may then stand in two ways of its
-       set, both with the IOMMU's answer.
+       set, each with the answer given to it, and a lookup uses the lower of the two.
    * - A count flush in the cycle its timeout expires
      - One doorbell, with the count cause.
    * - An index read and a context write for one queue

@@ -423,8 +423,8 @@ is a scripted stage on the base's routed database:
    which nets of the new netlist equal (or are the inverse of) a net of the routed base. Only the cells between
    those nets and the changed register inputs are copied, with an inverter where a match is inverted.
 #. ``flow/9_eco.tcl`` brings those cells in by name, places them beside the pins they connect to with every base
-   cell locked, sweeps the base gates that drive nothing afterwards, hangs each new register on the clock leaf net
-   next to it and into the scan chain between two neighbouring flops, repairs setup and hold, routes the touched
+   cell locked, sweeps the base gates that drive nothing afterwards, hangs each new register on the nearest clock leaf
+   net of its own clock source (the clock port or the clock gate that it has in the new netlist), and into the scan chain between two neighbouring flops, repairs setup and hold, routes the touched
    nets incrementally, fills the rows and writes the final database. Extraction and the timing report follow as
    for the base.
 

@@ -548,3 +548,6 @@ Not checked
 - The flag is not judged in ``STATUS`` reads made while a fault may be in flight or may have met a clear. In the twelve
   runs no checked read was left unjudged (``permission_status_reads_open`` is 0), because before each of them either a
   fault had been offered since the last clear or none could have been set.
+- The model fixes each page's answer when its request is sent and never changes it, so no run puts a page in two
+  ways of a set with different permission bits, and the use of the lower way (Interface, section Write permission)
+  is not checked.

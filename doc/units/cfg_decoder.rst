@@ -103,7 +103,9 @@ loads the write data, or its reset value while ``reset_n`` is low. Values are st
      - the cycle after the check cycle
 
 ``STATUS`` bits 2, 4, 5 and 6 are sticky. An event input sets its bit in the cycle after the pulse, and a write of
-1 clears it. When an event and a clearing write meet in one cycle, the bit stays set. Bit 3 reads 0.
+1 clears it. When an event and a clearing write meet in one cycle, the bit stays set. In the base revision bit 3
+reads 0. The ECO revision makes bit 3 sticky in the same way, set by ``permission_fault_event`` from the
+translation cache.
 ``STATUS.IDLE`` is ``idle & !sweep_busy``, so that ``STATUS`` reads 0x2 during the sweep that follows every core
 reset, as its reset value states, whatever the translation cache reports as busy.
 
