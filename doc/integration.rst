@@ -110,9 +110,12 @@ What read the views back
      - the project's clock check, together with the routed DEF. The sign-off extracts the layout again in the
        same way and does not read it.
    * - abstract
-     - nothing
+     - the project's views check (``checks/views_check.py``), which holds its 1,442 signal pins and their
+       directions to the netlist's ports and the three models, and the abstract compare of the two revisions
    * - timing models
-     - nothing
+     - the views check, which requires the same pins and arcs in all three models and every clock-to-output and
+       clock tree delay in the order fast, typical, slow (1,436 delays at the smallest transition and load). A fast
+       model written with the slow corner loaded fails it (``tests/cases/views_fast_from_slow.py``).
    * - SDC
      - nothing. The sign-off reads the project's constraints, not the written ones.
 
@@ -122,6 +125,36 @@ load: the 25 unread inputs ``iommu_rsp_data[63:39]``, 28 unused read bits of the
 full-adder carry outputs. The abstract and the three models read without error. The abstract and both SDC files
 are the same files as in run r11, byte for byte. No figure of the models has been compared with the block's own
 timing.
+
+.. list-table:: Delays in the timing models of run r13, at zero input transition and the smallest load, the later of
+   rise and fall (ps)
+   :header-rows: 1
+
+   * - Arc
+     - FF
+     - TT
+     - SS
+   * - ``clk`` tree, earliest to latest sink
+     - 190.3 to 222.0
+     - 234.6 to 272.0
+     - 315.9 to 366.4
+   * - ``clk`` to ``desc_valid``, early and late
+     - 275.8, 378.6
+     - 349.1, 475.4
+     - 478.3, 646.0
+   * - ``clk`` to ``m_axi_arvalid``, early and late
+     - 297.6, 354.6
+     - 379.3, 447.8
+     - 523.3, 608.6
+   * - ``ref_clk`` tree
+     - 10.2 to 10.5
+     - 13.1 to 13.4
+     - 18.6 to 18.9
+
+The models carry the 5 % derates of the functional constraints, so their early and late figures lie further apart
+than the tree's midway arrivals in section Clocks. Outputs that are constant (``db_data[63:17]``,
+``m_axi_araddr[5:0]``, ``m_axi_arburst``, ``m_axi_arlen[7:3]``, ``m_axi_arsize``) have no arc, and the inputs
+without a setup arc are the two clocks, ``scan_en`` and the unread ``iommu_rsp_data[63:39]``.
 
 Outline and pins
 ----------------
@@ -634,8 +667,11 @@ Open items
 - The ECO revision has no ``make signoff`` of both revisions from a clean checkout yet (run 14).
 - The margins that the ECO revision keeps are small. In run r13 the latest sink of ``clk`` is 1.3 ps under
   350 ps, the earliest port register 4.2 ps over 320 ps, and hold at FF has 4.3 ps, an estimate.
-- The abstract, the timing models and the written constraints have been read back by no check of the project, and
-  the models have never been compared with the block's own timing.
+- The written constraints are read back by no check of the project. The views check compares the models' corners
+  with each other, and no figure of the models has been compared with the block's own timing.
+- The block's hold margin at FF (+4.3 ps in run r13) is smaller than what the top's own wires and clock at the
+  boundary can take from it. Hold into, out of and inside the block should be judged by flat timing at the top, with
+  the block's netlist and SPEF, and not from the timing models alone.
 - The macros have typical views only and no layout. LVS traced the GDS's metal to the cells' pins, because the kit
   has no LVS deck. In run r13 the DRC deck ran on 101 of the die's 504 windows and did not judge 54,341 markers in
   16 rules that stock blocks also break.
