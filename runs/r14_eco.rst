@@ -100,3 +100,21 @@ The equivalence checker proved the ECO's routed netlist equal to the patched RTL
 EQUIVALENT in 47 s on the stage's trial build). The abstract of the first layout had the base's 1,444 pins with
 1,592 shapes and its outline (``checks/abstract_compare.py``), and the four-state simulation passed on the patched
 RTL and on its synthesized netlist.
+
+Record of the ECO level
+-----------------------
+
+The second layout (build of commit 38abfa8 on run r13's base) then had one whole sign-off with ``--record``
+(``signoff run signoff/pcg_eco.toml -D build=build/eco_fix -j 8 --record``, 64 minutes):
+
+::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  goals        4 of 4 items passed
+    N/A   record       60 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pcg_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: 24 cells added, 0 moved, setup +35.4 ps at SS, hold +4.3 ps at FF, power 100.2 mW at TT, die
+45,972.9 um2, 63,116 cells of synthesis. The 60 figures are the first row of ``pcg_eco`` in ``runs/signoff.csv``,
+against which the release run's record check compares.
