@@ -395,6 +395,13 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb flow/stream.py
 
 eco: $(ECO_RESULTS)/final.gds
 
+# picture of the die with the cells that the patch added
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/final.odb
+	@mkdir -p $(ECO_DIR)/flow/pictures
+	$(KLAYOUT) -zz -rd inputs_file=$(ECO_RESULTS)/final_stream.txt -rd def_file=$(ECO_RESULTS)/final.def \
+	  -rd report_file=$(ECO_REPORTS)/9_eco.rpt -rd out_file=$(ECO_DIR)/flow/pictures/eco_cells.png -r flow/eco_picture.py
+
 # equivalence of the ECO's routed netlist with the patched RTL
 ECO_EQUIV_DIR := $(ECO_DIR)/equivalence
 ECO_EQUIV_INPUTS := $(ECO_SYNTH)/inputs.sha $(ECO_NETLIST) $(ECO_RESULTS)/final.v $(wildcard tools/equivalence/*)
