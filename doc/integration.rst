@@ -15,8 +15,10 @@ corners (Liberty), the routed netlist (Verilog) with its parasitics (SPEF), and 
 frozen at commit 1688712, and run r13 signed it off (SIGNOFF PASS, 30 checks passed). It is the layout of runs r07
 to r11 with a ``BUFx6f`` in place of the ``BUFx10`` at the ``clk`` pin, chosen by the latency trim once the
 extraction gave the via cuts their resistance. Only that buffer and its two nets differ, so cells, pins and scan
-chains are those of run r11. The figures below come from run r13 unless they name another run. The ECO revision
-takes the same place with the same pins and outline (section ECO revision).
+chains are those of run r11. Release 1.0 (commit e7d0506) rebuilt this layout from a clean checkout in run r15,
+with the same cells and sign-off figures, and signed off both revisions. The figures below come from run r13
+unless they name another run. The ECO revision takes the same place with the same pins and outline (section ECO
+revision).
 
 Hand-off views
 --------------
@@ -657,14 +659,16 @@ On the layout of run 14 (``runs/r14_eco.rst``) the patch added 24 cells (13 gate
 repair buffers), removed 5 and moved none. The new flops joined chains 6 and 10, which now hold 1,119 flops each,
 on the leaf nets ``clknet_leaf_169`` and ``clknet_leaf_173``. The project's clock check gives the same tree as the
 base's: 17,915 sinks from 311.9 to 348.7 ps at SS, mean 331.8 ps, skew 36.8 ps, port registers 324.2 to 348.7 ps.
-The flow's timing of that layout is +32.2 ps of setup at SS and +4.9 ps of hold at FF. The abstract of the first
-ECO layout matched the base's pins and outline (1,444 pins, 1,592 shapes). The sign-off run of the ECO revision
-is recorded in run 14; a single ``make signoff`` of both revisions from a clean checkout is still to be run.
+The flow's timing of that layout is +32.2 ps of setup at SS and +4.9 ps of hold at FF.
+
+Release 1.0 built the ECO revision again from a clean checkout (run r15, ``runs/r15_release.rst``) with the same
+24 cells added, none moved and the same chains. Its sign-off gave SIGNOFF PASS with 30 checks passed, setup
++35.4 ps at SS and hold +4.3 ps at FF, and its abstract matched the base's outline and its 1,444 pins with 1,592
+shapes.
 
 Open items
 ----------
 
-- The ECO revision has no ``make signoff`` of both revisions from a clean checkout yet (run 14).
 - The margins that the ECO revision keeps are small. In run r13 the latest sink of ``clk`` is 1.3 ps under
   350 ps, the earliest port register 4.2 ps over 320 ps, and hold at FF has 4.3 ps, an estimate.
 - The written constraints are read back by no check of the project. The views check compares the models' corners
