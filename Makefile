@@ -167,6 +167,35 @@ views-check-case: $(HANDOFF)/views.done $(HANDOFF)/$(DESIGN).v
 	then echo "ok   tests/cases/views_fast_from_slow.py: $$(grep -m1 '^FAIL' $$log)"; \
 	else echo "MISS tests/cases/views_fast_from_slow.py: the check did not report the corner order"; exit 1; fi
 
+# The written functional constraints read back on the hand-off netlist and parasitics at the slow corner, beside
+# the project's own: no warning, the same clocks, budgets counted from the mean clock arrival, and the same slack
+# at every port and data pin. Shift is not read back, since OpenSTA passes no edge through a clock gate whose
+# test enable is held at 1, and most registers then have no clock.
+define sdc_figures
+SDC_HELPER_DIR=$(SDC_HELPER_DIR) CHECK_NETLIST=$(1)/$(DESIGN).v CHECK_SPEF=$(1)/$(DESIGN).spef CHECK_SDC=$(2) \
+  CHECK_FIGURES=$(3).txt $(OPENROAD) -no_init -no_splash -exit -log $(3).log checks/sdc_figures.tcl < /dev/null > /dev/null
+endef
+
+# project's constraints, written ones and the bad case in three sessions side by side, then the comparisons
+define sdc_check
+@mkdir -p $(2)
+python3 tests/cases/sdc_reference_early.py $(1)/$(DESIGN)_func.sdc $(2)/reference_early.sdc
+$(call sdc_figures,$(1),$(CURDIR)/$(SDC_FUNC),$(2)/project) & project=$$!; \
+$(call sdc_figures,$(1),$(CURDIR)/$(1)/$(DESIGN)_func.sdc,$(2)/written) & written=$$!; \
+$(call sdc_figures,$(1),$(CURDIR)/$(2)/reference_early.sdc,$(2)/reference_early) & early=$$!; \
+status=0; for job in $$project $$written $$early; do wait $$job || status=1; done; exit $$status
+python3 checks/sdc_readback.py $(2)/project.txt $(2)/written.txt $(2)/written.log $(1)/$(DESIGN)_func.sdc
+@log=$(2)/reference_early.check; \
+if ! python3 checks/sdc_readback.py $(2)/project.txt $(2)/reference_early.txt $(2)/reference_early.log \
+  $(2)/reference_early.sdc > $$log 2>&1 && grep -q '^FAIL reference register .* from the mean arrival' $$log; \
+then echo "ok   tests/cases/sdc_reference_early.py: $$(grep -m1 '^FAIL' $$log)"; \
+else echo "MISS tests/cases/sdc_reference_early.py: the check did not report the early reference register"; exit 1; fi
+endef
+
+.PHONY: sdc-check eco-sdc-check
+sdc-check: $(HANDOFF)/views.done $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
+	$(call sdc_check,$(HANDOFF),$(FLOW_BUILD)/sdc_check)
+
 floorplan: $(RESULTS)/1_floorplan.odb
 pdn: $(RESULTS)/2_pdn.odb
 scan: $(RESULTS)/3_scan.odb
@@ -429,10 +458,13 @@ ECO_HANDOFF_FILES := $(patsubst $(HANDOFF)/%,$(ECO_HANDOFF)/%,$(HANDOFF_FILES))
 .PHONY: eco-checks eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-scan-shift \
   eco-handoff abstract-compare abstract-compare-case eco-views-check eco-slack eco-slack-case
 eco-checks: eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-scan-shift \
-  abstract-compare-case eco-views-check eco-slack eco-slack-case
+  abstract-compare-case eco-views-check eco-sdc-check eco-slack eco-slack-case
 
 eco-views-check: eco-handoff
 	python3 checks/views_check.py $(ECO_HANDOFF) $(DESIGN)
+
+eco-sdc-check: eco-handoff
+	$(call sdc_check,$(ECO_HANDOFF),$(ECO_DIR)/sdc_check)
 
 # the stage repairs but does not stop on a miss, so its extracted timing is held to zero slack here
 eco-slack: $(ECO_RESULTS)/final.odb
@@ -539,7 +571,7 @@ signoff: $(RESULTS)/final.gds $(HANDOFF)/views.done $(addprefix $(HANDOFF)/$(DES
 	status=0; \
 	signoff run signoff/pcg.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/pcg || status=1; \
 	$(MAKE) layout-checks layout-check-cases layout-reports fourstate fourstate-synth views-check views-check-case \
-	  || status=1; \
+	  sdc-check || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) eco handoff || status=1; \
 	signoff run signoff/pcg_eco.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/pcg_eco || status=1; \

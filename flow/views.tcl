@@ -23,12 +23,14 @@ if {$view eq "abstract"} {
 } else {
   # The timing models are written from the functional constraints without the driving cells, which would
   # otherwise count in every arc from an input.
+  # The parasitics come first, since the port budgets take their reference register at the mean clock arrival
+  # when the constraints are read, and the arrivals without wires put it 2.8 ps off the routed mean.
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_spef $results_dir/final.spef
   set ::clock_tree_built 1
   set constraints [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT) model $::env(SDC_MODEL)]
   set mode [expr {[dict exists $constraints $view] ? $view : "model"}]
   read_sdc [dict get $constraints $mode]
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  read_spef $results_dir/final.spef
   if {$mode ne "model"} {
     write_sdc $views_dir/${design}_$mode.sdc
   } else {
