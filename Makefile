@@ -458,7 +458,7 @@ ECO_HANDOFF_FILES := $(patsubst $(HANDOFF)/%,$(ECO_HANDOFF)/%,$(HANDOFF_FILES))
 .PHONY: eco-checks eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-scan-shift \
   eco-handoff abstract-compare abstract-compare-case eco-views-check eco-slack eco-slack-case
 eco-checks: eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-scan-shift \
-  abstract-compare-case eco-views-check eco-sdc-check eco-slack eco-slack-case
+  abstract-compare-case eco-views-check eco-sdc-check eco-slack eco-slack-case eco-equivalence
 
 eco-views-check: eco-handoff
 	python3 checks/views_check.py $(ECO_HANDOFF) $(DESIGN)
@@ -565,7 +565,7 @@ ci:
 
 # the whole sign-off from a clean checkout: the layout to GDS and the hand-off views, every check of the
 # sign-off command, then the project's own scripts; then the same for the ECO revision, built on the base's
-# routed database, with its size from the report; one whole run at a time
+# routed database, with its size from the report, and the pictures of both; one whole run at a time
 .PHONY: signoff
 signoff: $(RESULTS)/final.gds $(HANDOFF)/views.done $(addprefix $(HANDOFF)/$(DESIGN),.v .spef .gds)
 	status=0; \
@@ -576,5 +576,6 @@ signoff: $(RESULTS)/final.gds $(HANDOFF)/views.done $(addprefix $(HANDOFF)/$(DES
 	$(MAKE) eco handoff || status=1; \
 	signoff run signoff/pcg_eco.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/pcg_eco || status=1; \
 	$(MAKE) --keep-going eco-checks || status=1; \
+	$(MAKE) pictures eco-picture || status=1; \
 	$(call report_figures,$(SIGNOFF_OUT)/pcg_eco/report.json,cells_added cells_moved) || status=1; \
 	exit $$status
