@@ -15,7 +15,7 @@ corners (Liberty), the routed netlist (Verilog) with its parasitics (SPEF), and 
 frozen at commit 1688712, and run r13 signed it off (SIGNOFF PASS, 30 checks passed). It is the layout of runs r07
 to r11 with a ``BUFx6f`` in place of the ``BUFx10`` at the ``clk`` pin, chosen by the latency trim once the
 extraction gave the via cuts their resistance. Only that buffer and its two nets differ, so cells, pins and scan
-chains are those of run r11. Release 1.0 (commit e7d0506) rebuilt this layout from a clean checkout in run r15,
+chains are those of run r11. Release 1.0 (commit 8f6771c) rebuilt this layout from a clean checkout in run r16,
 with the same cells and sign-off figures, and signed off both revisions. The figures below come from run r13
 unless they name another run. The ECO revision takes the same place with the same pins and outline (section ECO
 revision).
@@ -85,9 +85,17 @@ finish stage, so the port budgets resolve against the register nearest the mean 
 sign-off. The models carry the tree on ``clk`` as minimum and maximum clock tree path arcs (section Clocks).
 
 The two SDC files are the project's constraints of each mode, with their drivers, read in the same way and
-written back. They name the reference registers of the port budgets, chosen at the slow corner
-(``u_queue_poller.g_credit_group[14].g_counter[2].count_q[0]`` for ``clk`` and ``u_batch_timer.toggle`` for
-``ref_clk``), so they apply to the block's own netlist and never to an instance of its timing model.
+written back. They name the reference registers of the port budgets, chosen at the slow corner on the finish
+stage's parasitics (``u_doorbell_batcher.g_queue[88].count[5]`` for ``clk`` and ``u_ref_reset/stage2`` for
+``ref_clk`` in run r16), so they apply to the block's own netlist and never to an instance of its timing model.
+The parasitics must be read before the constraints. Until run r16 the sessions read them after, and the
+written budgets of ``clk`` counted from ``u_queue_poller.g_credit_group[14].g_counter[2].count_q[0]``, whose
+clock arrives 2.75 ps ahead of the routed mean (run r15).
+
+In ``shift`` the reference register of ``clk`` sits behind a clock gate. OpenSTA passes no edge through a clock
+gate whose test enable is held at 1, so a top timed in OpenSTA sees no clock at that register, and the shift
+budgets that count from it go untimed there. Such a top should read the project's ``constraints/pcg_shift.sdc``
+instead, which picks its reference among the registers that do get a clock.
 
 The GDS holds the twelve macros as empty cells named after their masters, since the kit ships no layout for them.
 The netlist and SPEF are copies of the finish stage's. One extraction, with the kit's single set of RC rules,
@@ -96,7 +104,7 @@ serves every corner.
 What read the views back
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Views of the base revision in run r13
+.. list-table:: Read-back of the base revision's views
    :header-rows: 1
 
    * - View
@@ -119,13 +127,20 @@ What read the views back
        clock tree delay in the order fast, typical, slow (1,436 delays at the smallest transition and load). A fast
        model written with the slow corner loaded fails it (``tests/cases/views_fast_from_slow.py``).
    * - SDC
-     - nothing. The sign-off reads the project's constraints, not the written ones.
+     - the project's constraints read-back (``checks/sdc_readback.py``, ``make sdc-check``), for ``func`` only.
+       It reads the hand-off netlist and SPEF at the slow corner in OpenROAD twice, once with the written SDC and
+       once with the project's constraints. It requires no warning while the written file is read, the same
+       clocks, each reference register within 0.5 ps of its clock's mean arrival, and the same setup and hold
+       slack within 2 ps at every port and at every data pin of a register or macro (56,822 pins). Budgets that
+       count from the register of run r15 fail it (``tests/cases/sdc_reference_early.py``). The sign-off reads
+       the project's constraints, not the written ones.
 
 For these notes the hand-off folder of run r13 was read once more in OpenROAD. The netlist linked with the SPEF and
 both SDC files, and no name in them went unmatched. 59 drivers have no parasitics, all of them with nothing to
 load: the 25 unread inputs ``iommu_rsp_data[63:39]``, 28 unused read bits of the translation ways and six
 full-adder carry outputs. The abstract and the three models read without error. The abstract and both SDC files
-are the same files as in run r11, byte for byte. No figure of the models has been compared with the block's own
+were the same files as in run r11, byte for byte. In run r16 the SDC files changed in their reference registers
+only. No figure of the models has been compared with the block's own
 timing.
 
 .. list-table:: Delays in the timing models of run r13, at zero input transition and the smallest load, the later of
@@ -661,7 +676,7 @@ on the leaf nets ``clknet_leaf_169`` and ``clknet_leaf_173``. The project's cloc
 base's: 17,915 sinks from 311.9 to 348.7 ps at SS, mean 331.8 ps, skew 36.8 ps, port registers 324.2 to 348.7 ps.
 The flow's timing of that layout is +32.2 ps of setup at SS and +4.9 ps of hold at FF.
 
-Release 1.0 built the ECO revision again from a clean checkout (run r15, ``runs/r15_release.rst``) with the same
+Release 1.0 built the ECO revision again from a clean checkout (run r16, ``runs/r16_release.rst``) with the same
 24 cells added, none moved and the same chains. Its sign-off gave SIGNOFF PASS with 30 checks passed, setup
 +35.4 ps at SS and hold +4.3 ps at FF, and its abstract matched the base's outline and its 1,444 pins with 1,592
 shapes.
@@ -671,8 +686,9 @@ Open items
 
 - The margins that the ECO revision keeps are small. In run r13 the latest sink of ``clk`` is 1.3 ps under
   350 ps, the earliest port register 4.2 ps over 320 ps, and hold at FF has 4.3 ps, an estimate.
-- The written constraints are read back by no check of the project. The views check compares the models' corners
-  with each other, and no figure of the models has been compared with the block's own timing.
+- The written ``shift`` constraints are read back by no check, and a top that times them in OpenSTA loses the
+  shift budgets of ``clk`` (section How the views are made). The views check compares the models' corners with
+  each other, and no figure of the models has been compared with the block's own timing.
 - The block's hold margin at FF (+4.3 ps in run r13) is smaller than what the top's own wires and clock at the
   boundary can take from it. Hold into, out of and inside the block should be judged by flat timing at the top, with
   the block's netlist and SPEF, and not from the timing models alone.

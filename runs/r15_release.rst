@@ -1,5 +1,5 @@
-Run 15: release 1.0, both revisions from a clean checkout
-=========================================================
+Run 15: both revisions from a clean checkout
+============================================
 
 ``make signoff THREADS=8`` ran on a clean clone of commit e7d0506 with an empty build folder and an empty home
 folder. It synthesized and laid out the base revision, wrote its hand-off views, ran the whole sign-off of
@@ -124,4 +124,13 @@ The ECO layout, with the 24 cells that the patch added in red:
 .. image:: pictures/r15_eco_cells.png
 
 The run did not time the block flat inside a top, read the written SDC files back, or compare the models'
-figures with the block's own timing. Those remain open (Integration, section Open items).
+figures with the block's own timing.
+
+A read-back of the written functional SDC, added after this run (``checks/sdc_readback.py``), found that its port
+budgets of ``clk`` counted from ``u_queue_poller.g_credit_group[14].g_counter[2].count_q[0]``, whose clock arrives
+at 328.92 ps, 2.75 ps ahead of the mean of 331.67 ps on the hand-off parasitics, and that 2,549 slacks at ports
+and data pins moved by more than 2 ps against the project's constraints (up to 4.05 ps of hold at
+``u_descriptor_link.credit_queue[2]``). The views' sessions had read the constraints before the parasitics, so the
+helper that picks the register at the mean arrival saw the arrivals without wires. The views now read the
+parasitics first, and run r16 repeated the release with that change. The layouts and sign-off figures of this
+run do not depend on it, since the sign-off reads the project's constraints.

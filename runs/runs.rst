@@ -167,7 +167,7 @@ Each row is one run of the flow. Slack is at the slow corner (SS) unless noted, 
      - 0
      - 79,717
      - 12,800
-   * - r15, release 1.0, ``pcg``, SIGNOFF PASS
+   * - r15, first release run, ``pcg``, SIGNOFF PASS
      - e7d0506, clean clone
      - GDS
      - +37.3
@@ -177,8 +177,28 @@ Each row is one run of the flow. Slack is at the slow corner (SS) unless noted, 
      - 0
      - 79,698
      - 12,798
-   * - r15, release 1.0, ``pcg_eco``, SIGNOFF PASS
+   * - r15, first release run, ``pcg_eco``, SIGNOFF PASS
      - e7d0506, clean clone
+     - GDS
+     - +35.4
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 79,717
+     - 12,800
+   * - r16, release 1.0, ``pcg``, SIGNOFF PASS
+     - 8f6771c, clean clone
+     - GDS
+     - +37.3
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 79,698
+     - 12,798
+   * - r16, release 1.0, ``pcg_eco``, SIGNOFF PASS
+     - 8f6771c, clean clone
      - GDS
      - +35.4
      - 0
