@@ -92,8 +92,8 @@ The block places at about 70,000 cells instead of the first estimate of about 50
 (`signoff run signoff/pcg.toml --only lock,design,bench,coverage,mutants`), the flow through global placement with
 its failure conditions, the equivalence proof of that netlist against the RTL, detailed placement, the early
 sign-off on the placed DEF, the floorplan and scan check with its bad cases, the four-state reset simulation and the
-scan shift simulation with its bad case. It took 10.6 minutes on a clean clone of commit e7d0506, with an empty
-home folder, while the release run shared the machine. Results go to
+scan shift simulation with its bad case. It took 13.0 minutes on a clean clone of commit 8f6771c, with an empty
+home folder. Results go to
 `build/`, which should be a link to a scratch folder. `make signoff` rebuilds the base's layout and hand-off views,
 runs the whole sign-off and then the project's own clock, cell, floorplan, four-state and scan shift checks and the
 size and hold buffer reports on the routed layout; it then builds the ECO revision on that database with its
