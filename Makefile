@@ -167,29 +167,34 @@ views-check-case: $(HANDOFF)/views.done $(HANDOFF)/$(DESIGN).v
 	then echo "ok   tests/cases/views_fast_from_slow.py: $$(grep -m1 '^FAIL' $$log)"; \
 	else echo "MISS tests/cases/views_fast_from_slow.py: the check did not report the corner order"; exit 1; fi
 
-# The written functional constraints read back on the hand-off netlist and parasitics at the slow corner, beside
+# The written constraints of both modes read back on the hand-off netlist and parasitics at the slow corner, beside
 # the project's own: no warning, the same clocks, budgets counted from the mean clock arrival, and the same slack
-# at every port and data pin. Shift is not read back, since OpenSTA passes no edge through a clock gate whose
-# test enable is held at 1, and most registers then have no clock.
+# at every port and data pin.
 define sdc_figures
 SDC_HELPER_DIR=$(SDC_HELPER_DIR) CHECK_NETLIST=$(1)/$(DESIGN).v CHECK_SPEF=$(1)/$(DESIGN).spef CHECK_SDC=$(2) \
   CHECK_FIGURES=$(3).txt $(OPENROAD) -no_init -no_splash -exit -log $(3).log checks/sdc_figures.tcl < /dev/null > /dev/null
 endef
 
-# project's constraints, written ones and the bad case in three sessions side by side, then the comparisons
-define sdc_check
+# one mode: project's constraints, written ones and the bad case in three sessions side by side, then the comparisons
+# $(call sdc_mode,HANDOFF,DIR,MODE,PROJECT_SDC,CASE,FAIL_END,FAULT)
+define sdc_mode
 @mkdir -p $(2)
-python3 tests/cases/sdc_reference_early.py $(1)/$(DESIGN)_func.sdc $(2)/reference_early.sdc
-$(call sdc_figures,$(1),$(CURDIR)/$(SDC_FUNC),$(2)/project) & project=$$!; \
-$(call sdc_figures,$(1),$(CURDIR)/$(1)/$(DESIGN)_func.sdc,$(2)/written) & written=$$!; \
-$(call sdc_figures,$(1),$(CURDIR)/$(2)/reference_early.sdc,$(2)/reference_early) & early=$$!; \
-status=0; for job in $$project $$written $$early; do wait $$job || status=1; done; exit $$status
-python3 checks/sdc_readback.py $(2)/project.txt $(2)/written.txt $(2)/written.log $(1)/$(DESIGN)_func.sdc
-@log=$(2)/reference_early.check; \
-if ! python3 checks/sdc_readback.py $(2)/project.txt $(2)/reference_early.txt $(2)/reference_early.log \
-  $(2)/reference_early.sdc > $$log 2>&1 && grep -q '^FAIL reference register .* from the mean arrival' $$log; \
-then echo "ok   tests/cases/sdc_reference_early.py: $$(grep -m1 '^FAIL' $$log)"; \
-else echo "MISS tests/cases/sdc_reference_early.py: the check did not report the early reference register"; exit 1; fi
+python3 tests/cases/$(5).py $(1)/$(DESIGN)_$(3).sdc $(2)/$(5).sdc
+$(call sdc_figures,$(1),$(CURDIR)/$(4),$(2)/project) & project=$$!; \
+$(call sdc_figures,$(1),$(CURDIR)/$(1)/$(DESIGN)_$(3).sdc,$(2)/written) & written=$$!; \
+$(call sdc_figures,$(1),$(CURDIR)/$(2)/$(5).sdc,$(2)/$(5)) & bad=$$!; \
+status=0; for job in $$project $$written $$bad; do wait $$job || status=1; done; exit $$status
+python3 checks/sdc_readback.py $(3) $(2)/project.txt $(2)/written.txt $(2)/written.log $(1)/$(DESIGN)_$(3).sdc
+@log=$(2)/$(5).check; \
+if ! python3 checks/sdc_readback.py $(3) $(2)/project.txt $(2)/$(5).txt $(2)/$(5).log $(2)/$(5).sdc > $$log 2>&1 \
+  && grep -q '^FAIL reference register .* $(6)' $$log; \
+then echo "ok   tests/cases/$(5).py: $$(grep -m1 '^FAIL' $$log)"; \
+else echo "MISS tests/cases/$(5).py: the check did not report $(7)"; exit 1; fi
+endef
+
+define sdc_check
+$(call sdc_mode,$(1),$(2)/func,func,$(SDC_FUNC),sdc_reference_early,from the mean arrival,the early reference register)
+$(call sdc_mode,$(1),$(2)/shift,shift,$(SDC_SHIFT),sdc_gates_stopped,has no arrival,the register without a clock)
 endef
 
 .PHONY: sdc-check eco-sdc-check

@@ -73,7 +73,7 @@ def equal(source, written):
     return abs(source - written) <= SLACK_TOLERANCE_PS
 
 
-def main(source_path, written_path, written_log, written_sdc):
+def main(mode, source_path, written_path, written_log, written_sdc):
     source = read_figures(source_path)
     written = read_figures(written_path)
     faults = 0
@@ -137,11 +137,11 @@ def main(source_path, written_path, written_log, written_sdc):
     else:
         print(f"     worst endpoint slack with the written constraints: setup {min(p[0] for p in endpoints):.1f} ps, "
               f"hold {min(p[1] for p in endpoints):.1f} ps")
-    print("SDC PASS" if not faults else "SDC FAIL")
+    print(f"SDC {'FAIL' if faults else 'PASS'} {mode}")
     return 1 if faults else 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 5:
-        raise SystemExit("usage: sdc_readback.py SOURCE_FIGURES WRITTEN_FIGURES WRITTEN_LOG WRITTEN_SDC")
+    if len(sys.argv) != 6 or sys.argv[1] not in ("func", "shift"):
+        raise SystemExit("usage: sdc_readback.py func|shift SOURCE_FIGURES WRITTEN_FIGURES WRITTEN_LOG WRITTEN_SDC")
     sys.exit(main(*sys.argv[1:]))
