@@ -271,6 +271,11 @@ layout-reports: $(RESULTS)/final.odb
 	  HOLD_SPEF=$(CURDIR)/$(RESULTS)/final.spef \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(LOGS)/hold_report.log flow/hold_report.tcl < /dev/null
 
+# worst hold of each endpoint class in sign-off's timing at the fast corner against the flow's margin, after a
+# whole sign-off run: $(call hold_landing,LEVEL,REPORT)
+hold_landing = python3 flow/hold_landing.py flow/settings.tcl \
+  $(addprefix $(SIGNOFF_OUT)/$(1)/timing/,func/FF/sta.tsv shift/FF/sta.tsv) > $(2)
+
 # each bad case must make its check run and report a fault
 LAYOUT_CASES := $(sort $(wildcard tests/cases/clock_*.tcl tests/cases/cells_*.tcl))
 layout-check-cases: $(RESULTS)/final.odb
@@ -404,7 +409,8 @@ $(ECO_MATCH)/patch.tcl: $(ECO_MATCH)/inputs.sha
 # report as for the base
 $(REPORTS)/scan_chains.rpt: $(RESULTS)/4_gplace.odb ;
 
-ECO_INPUTS := $(RESULTS)/final.odb $(REPORTS)/scan_chains.rpt $(ECO_MATCH)/patch.tcl flow/9_eco.tcl flow/extract.tcl \
+ECO_INPUTS := $(RESULTS)/final.odb $(RESULTS)/final.spef $(REPORTS)/scan_chains.rpt $(ECO_MATCH)/patch.tcl \
+  flow/9_eco.tcl flow/extract.tcl \
   flow/8_report.tcl
 
 $(ECO_RESULTS)/final.sha: $(ECO_INPUTS) $(FLOW_COMMON) FORCE
@@ -575,11 +581,13 @@ ci:
 signoff: $(RESULTS)/final.gds $(HANDOFF)/views.done $(addprefix $(HANDOFF)/$(DESIGN),.v .spef .gds)
 	status=0; \
 	signoff run signoff/pcg.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/pcg || status=1; \
+	$(call hold_landing,pcg,$(REPORTS)/hold_landing.rpt) || status=1; \
 	$(MAKE) layout-checks layout-check-cases layout-reports fourstate fourstate-synth views-check views-check-case \
 	  sdc-check || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) eco handoff || status=1; \
 	signoff run signoff/pcg_eco.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/pcg_eco || status=1; \
+	$(call hold_landing,pcg_eco,$(ECO_REPORTS)/hold_landing.rpt) || status=1; \
 	$(MAKE) --keep-going eco-checks || status=1; \
 	$(MAKE) pictures eco-picture || status=1; \
 	$(call report_figures,$(SIGNOFF_OUT)/pcg_eco/report.json,cells_added cells_moved) || status=1; \

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_libraries
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN_NAME)
+read_wire_values
 read_constraints
 run_hook after_load
 

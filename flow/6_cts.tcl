@@ -172,9 +172,106 @@ dict for {macro pins} $hung {
 puts "hung [llength $macro_clock_pins] macro clock pins of [dict size $hung] macros on the register tree"
 detailed_placement
 
-# port budgets follow the tree
+# scan chains by clock leaf
+# The chains were stitched by place before the tree stood, so that most neighbours in a chain hung on different
+# leaf nets and their shift paths needed hold buffers. Each chain keeps its flops and its two ends and is
+# ordered again leaf by leaf: the leaves in the order in which the chain first reached them, and the flops of a
+# leaf from the one nearest the previous flop onwards.
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_successor [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc flop_distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+set chain_count [expr {$::env(SCAN_CHAINS_CLK) + $::env(SCAN_CHAINS_REF_CLK)}]
+set links_before 0
+set links_after 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  set flops {}
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  while {[set flop [scan_successor $net]] ne ""} {
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+
+  set leaves [dict create]
+  foreach flop [lrange $flops 0 end-1] {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set order {}
+  set previous ""
+  dict for {leaf members} $leaves {
+    while {[llength $members]} {
+      set best 0
+      if {$previous ne ""} {
+        set best_distance ""
+        for {set at 0} {$at < [llength $members]} {incr at} {
+          set gap [flop_distance $previous [lindex $members $at]]
+          if {$best_distance eq "" || $gap < $best_distance} {
+            set best $at
+            set best_distance $gap
+          }
+        }
+      }
+      set previous [lindex $members $best]
+      lappend order $previous
+      set members [lreplace $members $best $best]
+    }
+  }
+  lappend order [lindex $flops end]
+  if {[lindex $order 0] ne [lindex $flops 0]} {
+    error "chain $index would lose its first flop"
+  }
+
+  foreach list [list $flops $order] counter {links_before links_after} {
+    for {set at 1} {$at < [llength $list]} {incr at} {
+      if {[[[lindex $list $at-1] findITerm CLK] getNet] ne [[[lindex $list $at] findITerm CLK] getNet]} {
+        incr $counter
+      }
+    }
+  }
+  set old_nets {}
+  for {set at 1} {$at < [llength $order]} {incr at} {
+    set input [[lindex $order $at] findITerm SI]
+    lappend old_nets [$input getNet]
+    $input disconnect
+    $input connect [[[lindex $order $at-1] findITerm QN] getNet]
+  }
+  foreach net $old_nets {
+    if {![llength [$net getBTerms]] && [llength [$net getITerms]] < 2} {
+      error "the new order leaves net [$net getName] of chain $index without a load"
+    }
+  }
+}
+
+puts "scan links across clock leaves: $links_before before, $links_after after"
 set ::clock_tree_built 1
-read_constraints
+
+# The trim below was calibrated on the platform's clock wire values, not those of the tree's layer.
+read_wire_values
 
 # latency trim
 # The latency of the tree moves by a buffer level from one netlist to the next, and the port registers must
@@ -229,7 +326,9 @@ set arrival [mean_arrival]
 puts [format "mean clock arrival %.1f ps estimated, %.1f ps wanted, %d trim buffers, second trunk buffer %s" \
   $arrival $wanted [llength $trims] $best]
 
+# port budgets follow the tree, on its estimated wires
 estimate_parasitics -placement
+read_constraints
 report_stage_timing $reports_dir/6_cts_unrepaired.rpt
 
 # setup at the slow corner, hold at the fast one
@@ -237,7 +336,7 @@ report_stage_timing $reports_dir/6_cts_unrepaired.rpt
 # window, and setup has room without them.
 repair_timing -setup -skip_last_gasp -setup_margin $::env(CTS_SETUP_SLACK_MARGIN)
 report_hold_requirement $reports_dir/6_cts_hold.rpt $::env(HOLD_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 run_hook after_repair
@@ -249,6 +348,7 @@ if {$faults} {
 
 # timing and tree after repair
 estimate_parasitics -placement
+check_reference
 report_stage_timing $reports_dir/6_cts_timing.rpt
 
 source $::env(FLOW_DIR)/cells.tcl

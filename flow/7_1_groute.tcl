@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 6_cts {slow fast}
+load_stage 6_cts {slow fast} 0
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # layers, and the trunk with the root net of the tree on their own
@@ -13,14 +13,16 @@ run_hook after_clock_trunk
 # global route, which stops on overflow; the log keeps the usage of each layer and the tightest place
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports_dir/7_1_congestion.rpt -verbose
+# port budgets on the routes' parasitics
 estimate_parasitics -global_routing
+read_constraints
 report_stage_timing $reports_dir/7_1_unrepaired.rpt
 
 # repair on the routes, setup at the slow corner and hold at the fast one, the tree left as it is
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -setup_margin $::env(GRT_SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/7_1_congestion.rpt
@@ -32,6 +34,7 @@ if {$faults} {
 }
 
 estimate_parasitics -global_routing
+check_reference
 report_stage_timing $reports_dir/7_1_groute_timing.rpt
 
 source $::env(FLOW_DIR)/cells.tcl

@@ -4,7 +4,14 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 read_libraries {slow fast}
 read_db $::env(ECO_BASE_RESULTS)/final.odb
+read_wire_values
+
+# port budgets on the base's extracted parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_BASE_RESULTS)/final.spef
+}
 read_constraints
+check_reference
 run_hook after_load
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -389,7 +396,7 @@ report_stage_timing $reports_dir/9_eco_unrepaired.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -setup_margin $::env(GRT_SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 foreach object $held {
   $object setDoNotTouch 0
 }

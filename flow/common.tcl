@@ -73,8 +73,57 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en] -to [get_clocks ref_clk]
 
-  source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+
+  # the registers that the port budgets count from, as the constraints chose them
+  set ::reference_pins [dict create]
+  set written [file join $::reports_dir constraints_read.sdc]
+  write_sdc $written
+  set text [read [set file [open $written]]]
+  close $file
+  foreach {line clock pin} [regexp -all -inline -line {^set_input_delay .*-clock \[get_clocks \{(\w+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict set ::reference_pins $clock $pin
+  }
+}
+
+# The port budgets count from the register nearest the mean clock arrival at the moment the constraints are
+# read, so they are read after the parasitics. Before the stage reports, the reference register of each clock
+# must still lie within half a picosecond of the mean arrival at the slow corner.
+proc check_reference {} {
+  if {![dict size $::reference_pins]} {
+    error "the constraints name no reference register"
+  }
+  dict for {clock pin} $::reference_pins {
+    dict for {corner arrivals} [::clock_arrival::sinks $clock] {
+      set mean [::clock_arrival::mean $arrivals]
+      set found ""
+      dict for {sink time} $arrivals {
+        if {[get_full_name $sink] eq $pin} {
+          set found $time
+        }
+      }
+      if {$found eq ""} {
+        error "reference register $pin of $clock has no clock arrival at the $corner corner"
+      }
+      set distance [expr {$found - $mean}]
+      puts [format "reference register of %s at the %s corner: %s, %.2f ps, mean arrival %.2f ps, %+.2f ps" \
+        $clock $corner $pin $found $mean $distance]
+      if {$corner eq "slow" && abs($distance) > 0.5} {
+        error [format "reference register %s of %s lies %.2f ps from the mean arrival" $pin $clock $distance]
+      }
+    }
+  }
+}
+
+# hold repair at the fast corner, with more margin at the SRAM data inputs and the delay cells allowed
+proc repair_hold {} {
+  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "is_clock"]
+  set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  unset_dont_use $delay_cells
+  set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(HOLD_MACRO_EXTRA_MARGIN)}] $pins
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  unset_clock_uncertainty -hold $pins
+  set_dont_use $delay_cells
 }
 
 proc run_hook {name} {
@@ -86,10 +135,18 @@ proc run_hook {name} {
   }
 }
 
-proc load_stage {stage {corners slow}} {
+# The platform's wire values. Setting them drops the estimated parasitics, so they come before any estimate.
+proc read_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc load_stage {stage {corners slow} {constraints 1}} {
   read_libraries $corners
   read_db $::results_dir/$stage.odb
-  read_constraints
+  read_wire_values
+  if {$constraints} {
+    read_constraints
+  }
   run_hook after_load
 }
 

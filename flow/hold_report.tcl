@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] hold.tcl]
 set ::clock_tree_built 1
 read_libraries {slow fast}
 read_def $::env(HOLD_DEF)
+read_wire_values
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(HOLD_SPEF)
 }

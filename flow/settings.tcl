@@ -111,7 +111,17 @@ set ::env(CTS_MACRO_LEAD_LEVELS) 1
 set ::env(CTS_LATENCY_MAX) 350
 set ::env(CTS_SKEW_MAX) 80
 set ::env(CTS_SETUP_SLACK_MARGIN) 10
-set ::env(HOLD_SLACK_MARGIN) 5
+
+# hold repair, after the tree and on the global routes
+# Hold is repaired at the fast corner to 6 ps, the block's goal, and sign-off lands 2 to 3 ps above that on the
+# scan and register endpoints. The SRAM data inputs are timed on typical-only views, and sign-off landed up to 2 ps
+# below the flow's margin there, so their clock pins take 4 ps more hold uncertainty during the repair alone
+# (HOLD_UNCERTAINTY is the specification's). The kit's delay cells, barred from every other step with the thinnest
+# cells, serve the hold repair, where they need about half the area of buffers.
+set ::env(HOLD_SLACK_MARGIN) 6
+set ::env(HOLD_UNCERTAINTY) 8
+set ::env(HOLD_MACRO_EXTRA_MARGIN) 4
+set ::env(HOLD_DELAY_CELLS) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
 set ::env(GRT_CONGESTION_ITERATIONS) 50
