@@ -176,7 +176,9 @@ SDC_HELPER_DIR=$(SDC_HELPER_DIR) CHECK_NETLIST=$(1)/$(DESIGN).v CHECK_SPEF=$(1)/
 endef
 
 # one mode: project's constraints, written ones and the bad case in three sessions side by side, then the comparisons
-# $(call sdc_mode,HANDOFF,DIR,MODE,PROJECT_SDC,CASE,FAIL_END,FAULT)
+# $(call sdc_mode,HANDOFF,DIR,MODE,PROJECT_SDC,CASE,FAIL_PATTERN,FAULT)
+# The shift case is known by its registers without a clock (infinite slack), since its reference register may or
+# may not sit behind a clock gate, as in the ECO revision.
 define sdc_mode
 @mkdir -p $(2)
 python3 tests/cases/$(5).py $(1)/$(DESIGN)_$(3).sdc $(2)/$(5).sdc
@@ -187,14 +189,14 @@ status=0; for job in $$project $$written $$bad; do wait $$job || status=1; done;
 python3 checks/sdc_readback.py $(3) $(2)/project.txt $(2)/written.txt $(2)/written.log $(1)/$(DESIGN)_$(3).sdc
 @log=$(2)/$(5).check; \
 if ! python3 checks/sdc_readback.py $(3) $(2)/project.txt $(2)/$(5).txt $(2)/$(5).log $(2)/$(5).sdc > $$log 2>&1 \
-  && grep -q '^FAIL reference register .* $(6)' $$log; \
-then echo "ok   tests/cases/$(5).py: $$(grep -m1 '^FAIL' $$log)"; \
+  && grep -qE '^FAIL .*$(6)' $$log; \
+then echo "ok   tests/cases/$(5).py: $$(grep -m1 -E '^FAIL .*$(6)' $$log)"; \
 else echo "MISS tests/cases/$(5).py: the check did not report $(7)"; exit 1; fi
 endef
 
 define sdc_check
-$(call sdc_mode,$(1),$(2)/func,func,$(SDC_FUNC),sdc_reference_early,from the mean arrival,the early reference register)
-$(call sdc_mode,$(1),$(2)/shift,shift,$(SDC_SHIFT),sdc_gates_stopped,has no arrival,the register without a clock)
+$(call sdc_mode,$(1),$(2)/func,func,$(SDC_FUNC),sdc_reference_early,reference register .* from the mean arrival,the early reference register)
+$(call sdc_mode,$(1),$(2)/shift,shift,$(SDC_SHIFT),sdc_gates_stopped,slacks differ by more than .* inf ps written,the registers without a clock)
 endef
 
 .PHONY: sdc-check eco-sdc-check

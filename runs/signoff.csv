@@ -97,7 +97,7 @@ pcg_eco,exceptions,10
 pcg_eco,hold_slack_ns,0.008635
 pcg_eco,max_delays_ns,0.943
 pcg_eco,period_ns,0.943
-pcg_eco,power_mw,100.182
+pcg_eco,power_mw,99.9177
 pcg_eco,setup_slack_ns,0.038428
 pcg_eco,synth_cells,63116
 pcg_eco,timed_endpoints,76834
