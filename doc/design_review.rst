@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan
 added cases S1 to S5. Rows A1 to A3 come from changes made during design, reviewed in the same way. Rows B1 to B4
-come from a reading of the frozen base revision's layout and records, and rows C1 to C4 from a reading of the
-functional ECO's plan against the requirements, made in the same way. Each row gives the failing case, its
+come from a reading of the frozen base revision's layout and records, rows C1 to C4 from a reading of the
+functional ECO's plan against the requirements, and rows D1 to D8 from a reading of release 1.0 and its hand-off,
+made in the same way. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it. A
 row whose run does not exist yet or fails is marked as a miss.
 
@@ -231,3 +232,71 @@ row whose run does not exist yet or fails is marked as a miss.
      - The plan names the nearest leaf of the register's own clock source, the clock port or the clock gate that
        it has in the new netlist, which is what the ECO stage does.
      - run r14 (equivalence of the ECO netlist with the patched RTL)
+   * - D1
+     - Hold at FF inside the block signs off at +4.3 ps (``u_translation_cache.u_way0.u_ram/wd_in[25]``). In flat
+       timing at the top, hold inside a block reads 4 to 6 ps worse, and the top cannot repair paths inside the
+       block, so the top would miss hold on the block's own paths.
+     - high
+     - The block carries a hold goal of 6 ps at FF in every mode. Hold is repaired to 6 ps, with 4 ps more at the
+       SRAM data inputs, where sign-off landed below the flow's figure.
+     - runs r18 and r21 (sign-off hold +8.6 ps at FF)
+   * - D2
+     - 9,447 hold buffers stand in the routed base, 5,752 of them on shift paths between flops on different clock
+       leaves, since the chains are stitched before the leaves exist. Each one costs area and loads a functional
+       output net.
+     - medium
+     - The tree stage orders each chain again by leaf, with the flops of a leaf from the nearest one on, and the
+       hold repair may use the kit's delay cells. The routed base holds 3,767 hold buffers, 1,271 of them on scan
+       paths, and 12,355 um2 of cells against the cap of 12,600 um2.
+     - runs r17, r18 and r21; scan shift simulation through all 17 chains
+   * - D3
+     - The latency trim aimed the mean arrival at a fixed 332 ps. With the earliest port register and the latest
+       sink 24.5 ps apart (324.2 and 348.7 ps), a trim that lands on its aim can leave the latest sink a fraction of
+       a picosecond under the cap of 350 ps.
+     - medium
+     - The trim times the pin buffer at each size on the routed tree and picks the size that keeps the latest sink
+       and the earliest port register furthest inside their limits. Resizing the drivers of late leaves at the tree
+       stage gained nothing that held after routing and was dropped.
+     - runs r18 (2.9 ps under the cap, 3.1 ps above the floor) and r19
+   * - D4
+     - The tree stage forecast chains by leaf 16.6 ps better in setup than chains by place, and the routed layout
+       came out 11.8 ps worse (run r12). A flow judged at the tree stage would keep the wrong layout.
+     - medium
+     - Setup, hold and the clock window are judged only on routed and extracted layouts, with the sign-off's slack
+       check and the project's clock check. The tree stage serves the hold requirement by class and the buffer
+       counts. Run r20 traced r12's figure to the global-route repair that release 1.0's scan hold buffers had
+       provoked, not to a slower path.
+     - runs r17 to r20
+   * - D5
+     - One global hold margin high enough to lift the SRAM input to 6 ps at sign-off would also add buffers at
+       thousands of scan and input endpoints that already meet it, and spend the area that D2 recovers.
+     - low
+     - The margin is raised only where sign-off lands short of the flow, the SRAM clock pins, by a larger hold
+       uncertainty during the repair alone. ``make signoff`` reports the worst hold of each class in the
+       sign-off's timing against the flow's margin.
+     - runs r17 and r18; ``hold_landing.rpt`` of run r21
+   * - D6
+     - The flow's own timing sessions (tree, global route, report, ECO) read the constraints before any
+       parasitics, so the port budgets' reference register is picked on arrivals without wires. In run r15 that
+       pick was 2.75 ps early, and the hold repair of every input rests on it, since their minimum input delay is 0.
+     - medium
+     - Every session that repairs or reports timing reads the constraints after the estimate or the extracted SPEF,
+       logs its reference register and its distance from the mean arrival, and stops beyond 0.5 ps.
+     - runs r17 and r21 (within 0.05 ps at every stage)
+   * - D7
+     - The integration notes and run r16 said that OpenSTA passes no edge through a clock gate whose test enable is
+       held at 1, so that the written shift SDC leaves most registers unclocked. The sign-off's own shift timing of
+       the same run clocks 17,914 registers, so the stated cause was wrong and the shift SDC went unread.
+     - medium
+     - The kit's clock gates carry a condition on their falling arc that, with the test enable at 1, makes OpenSTA
+       drop the rising arc. The read-back reads the gates without it, as the sign-off does, and compares both
+       modes. The integration notes tell a top to do the same.
+     - ``make sdc-check`` (both modes) and its bad case ``tests/cases/sdc_gates_stopped.py``
+   * - D8
+     - The Interface stated that every input is registered at the boundary, while the ready inputs pass control
+       logic first, ``db_ready`` through 16 gates on the worst setup path of release 1.0.
+     - low
+     - The Interface states exactly which inputs pass logic before their first registers, lists for each valid
+       and ready input the registers it steers, its depth and slack, and that no input reaches an output in the
+       same cycle.
+     - OpenROAD read of release 1.0's hand-off netlist and SPEF (Interface, Valid and ready inputs)

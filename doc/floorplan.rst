@@ -149,8 +149,11 @@ After the floorplan, every flop outside the synchronizers is replaced by its sca
 chain starts or ends on a synchronizer. After global placement the flops of ``clk`` are split by place into
 four columns, and each column into four parts, all with equal counts. Each part becomes a chain that runs north
 through its western half and back south through its eastern half, so that it starts and ends near its scan
-ports on the south edge. Chain 16 holds the flops of ``ref_clk``. ``scan_en`` reaches every scan flop and clock gate
-through a buffer tree.
+ports on the south edge. Chain 16 holds the flops of ``ref_clk``. Once the clock tree stands, the tree stage orders
+each chain again by clock leaf, keeping its flops and both ends: the chain visits the leaves in the order in which
+it first reached them, and the flops of a leaf from the one nearest the previous flop onwards. Neighbours on
+different leaves need hold buffers on the shift path, and their links fell from 11,342 to 1,846 (run r17).
+``scan_en`` reaches every scan flop and clock gate through a buffer tree.
 
 ===========  ============  =================================
 Chains       Clock         Flops (current netlist)

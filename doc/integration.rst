@@ -7,18 +7,23 @@ on ``clk`` at 943 ps (1.06 GHz) and on the 100 MHz ``ref_clk``. It reads work re
 its west edge, asks the IOMMU on its north edge, sends descriptors and doorbells to the transport engine on its
 east edge, and takes configuration packets and scan on its south edge. Its ports, registers and protocols are
 given in the Interface document. With one expander lane it sends at most one descriptor every two cycles, and the
-testbench's workload run measures 500 descriptors per 1,000 cycles (run r13).
+testbench's workload run measures 500 descriptors per 1,000 cycles (run r21, as in release 1.0).
 
 For each revision the hand-off is the layout (GDS), an abstract (LEF), timing models at the slow, typical and fast
 corners (Liberty), the routed netlist (Verilog) with its parasitics (SPEF), and the constraints of the modes
-``func`` and ``shift`` (SDC). The base revision is the layout that run r13 built from commit d30e735 on the RTL
-frozen at commit 1688712, and run r13 signed it off (SIGNOFF PASS, 30 checks passed). It is the layout of runs r07
-to r11 with a ``BUFx6f`` in place of the ``BUFx10`` at the ``clk`` pin, chosen by the latency trim once the
-extraction gave the via cuts their resistance. Only that buffer and its two nets differ, so cells, pins and scan
-chains are those of run r11. Release 1.0 (commit 8f6771c) rebuilt this layout from a clean checkout in run r16,
-with the same cells and sign-off figures, and signed off both revisions. The figures below come from run r13
-unless they name another run. The ECO revision takes the same place with the same pins and outline (section ECO
-revision).
+``func`` and ``shift`` (SDC). Release 1.1 is run r21, ``make signoff`` on a clean clone of commit ead6b8e with the
+RTL frozen at commit 1688712 as before. Its base revision is the layout that run r18 first built. The tree stage
+orders the scan chains by clock leaf, hold is repaired at the fast corner to 6 ps (10 ps at the SRAM data inputs)
+with the kit's delay cells among the buffers, and every session that repairs or reports timing reads the
+constraints after the parasitics. Run r21 rebuilt that layout with the same reference registers, the same
+latency trim and the same sign-off figures as run r18 (74,236 cells, 12,355.1 um2, setup +48.9 ps at SS, hold
++8.6 ps at FF). The sign-off gave SIGNOFF PASS with 30 checks passed for both revisions. ``make signoff`` itself
+ended with an error, on a bad case of the ECO revision's constraints read-back alone (section ECO revision), and
+every other check of the project passed. Release 1.0 is commit 8f6771c, run r16, on the layout of run r13, whose
+chains were stitched by place and whose hold was repaired to 5 ps. Both releases have the same outline and pins,
+and the abstract of run r21 is that of release 1.0 byte for byte (section Outline and pins). The figures below come
+from run r21 unless they name another run, and a figure that equals release 1.0's says so. The ECO revision takes
+the same place with the same pins and outline (section ECO revision).
 
 Hand-off views
 --------------
@@ -86,16 +91,19 @@ sign-off. The models carry the tree on ``clk`` as minimum and maximum clock tree
 
 The two SDC files are the project's constraints of each mode, with their drivers, read in the same way and
 written back. They name the reference registers of the port budgets, chosen at the slow corner on the finish
-stage's parasitics (``u_doorbell_batcher.g_queue[88].count[5]`` for ``clk`` and ``u_ref_reset/stage2`` for
-``ref_clk`` in run r16), so they apply to the block's own netlist and never to an instance of its timing model.
-The parasitics must be read before the constraints. Until run r16 the sessions read them after, and the
-written budgets of ``clk`` counted from ``u_queue_poller.g_credit_group[14].g_counter[2].count_q[0]``, whose
+stage's parasitics (``u_queue_poller.g_credit_group[11].g_counter[6].count_q[1]`` for ``clk`` and
+``u_batch_timer.toggle`` for ``ref_clk`` in run r21, ``u_doorbell_batcher.g_queue[88].count[5]`` and
+``u_ref_reset/stage2`` in release 1.0), so they apply to the block's own netlist and never to an instance of its
+timing model. The parasitics must be read before the constraints. Until run r16 the sessions read them after, and
+the written budgets of ``clk`` counted from ``u_queue_poller.g_credit_group[14].g_counter[2].count_q[0]``, whose
 clock arrives 2.75 ps ahead of the routed mean (run r15).
 
-In ``shift`` the reference register of ``clk`` sits behind a clock gate. OpenSTA passes no edge through a clock
-gate whose test enable is held at 1, so a top timed in OpenSTA sees no clock at that register, and the shift
-budgets that count from it go untimed there. Such a top should read the project's ``constraints/pcg_shift.sdc``
-instead, which picks its reference among the registers that do get a clock.
+In ``shift`` most registers of ``clk``, the reference register among them, sit behind clock gates that the mode
+holds open. The kit's slow libraries give the falling arc of each ``ICG`` cell from ``CLK`` to ``GCLK`` the condition
+``(ENA) + (!ENA * SE)``. With ``SE`` held at 1 that condition is true, and OpenSTA then disables the unconditional
+rising arc between the same pins, so no rising edge passes the gate. A top timed in OpenSTA must therefore read the
+``ICG`` cells without that condition, as the sign-off does. Then every register of ``clk`` has a clock in ``shift``,
+and the written shift SDC gives the same slack as the project's constraints.
 
 The GDS holds the twelve macros as empty cells named after their masters, since the kit ships no layout for them.
 The netlist and SPEF are copies of the finish stage's. One extraction, with the kit's single set of RC rules,
@@ -127,23 +135,27 @@ What read the views back
        clock tree delay in the order fast, typical, slow (1,436 delays at the smallest transition and load). A fast
        model written with the slow corner loaded fails it (``tests/cases/views_fast_from_slow.py``).
    * - SDC
-     - the project's constraints read-back (``checks/sdc_readback.py``, ``make sdc-check``), for ``func`` only.
-       It reads the hand-off netlist and SPEF at the slow corner in OpenROAD twice, once with the written SDC and
-       once with the project's constraints. It requires no warning while the written file is read, the same
-       clocks, each reference register within 0.5 ps of its clock's mean arrival, and the same setup and hold
-       slack within 2 ps at every port and at every data pin of a register or macro (56,822 pins). Budgets that
-       count from the register of run r15 fail it (``tests/cases/sdc_reference_early.py``). The sign-off reads
-       the project's constraints, not the written ones.
+     - the project's constraints read-back (``checks/sdc_readback.py``, ``make sdc-check``), for both modes. For
+       each mode it reads the hand-off netlist and SPEF at the slow corner in OpenROAD twice, once with the written
+       SDC and once with the project's constraints, with the clock gates' condition removed as described under
+       How the views are made. It requires no warning while the written file is read, the same clocks, each
+       reference register within 0.5 ps of its clock's mean arrival, and the same setup and hold slack within 2 ps
+       at every port and at every data pin of a register or macro. Budgets that count from the register of run r15
+       fail it in ``func`` (``tests/cases/sdc_reference_early.py``), and a shift SDC that stops the clock at every
+       clock gate fails it in ``shift`` (``tests/cases/sdc_gates_stopped.py``). The sign-off reads the project's
+       constraints, not the written ones.
 
-For these notes the hand-off folder of run r13 was read once more in OpenROAD. The netlist linked with the SPEF and
-both SDC files, and no name in them went unmatched. 59 drivers have no parasitics, all of them with nothing to
-load: the 25 unread inputs ``iommu_rsp_data[63:39]``, 28 unused read bits of the translation ways and six
-full-adder carry outputs. The abstract and the three models read without error. The abstract and both SDC files
-were the same files as in run r11, byte for byte. In run r16 the SDC files changed in their reference registers
-only. No figure of the models has been compared with the block's own
-timing.
+For these notes the hand-off folder of run r21 was read once more in OpenROAD at the slow corner, the netlist with
+the SPEF and each SDC file in a session of its own. The netlist linked with the SPEF and both SDC files without a
+warning, and no name in them went unmatched. 59 drivers have no parasitics, all of them with nothing to load: the
+25 unread inputs ``iommu_rsp_data[63:39]``, 28 unused read bits of the translation ways and six full-adder carry
+outputs, as in release 1.0. The abstract and the three models read without error. Release 1.0's views were built
+once more from commit 8f6771c for a comparison. Its layout came out as release 1.0 recorded it (79,698 cells,
+SLVT share 3.2 %, the same reference registers, and the project's clock check with the figures of run r16). The
+abstract of run r21 is the same file as that one, byte for byte, and both SDC files differ from release 1.0's in
+their reference registers only. No figure of the models has been compared with the block's own timing.
 
-.. list-table:: Delays in the timing models of run r13, at zero input transition and the smallest load, the later of
+.. list-table:: Delays in the timing models of run r21, at zero input transition and the smallest load, the later of
    rise and fall (ps)
    :header-rows: 1
 
@@ -152,36 +164,39 @@ timing.
      - TT
      - SS
    * - ``clk`` tree, earliest to latest sink
-     - 190.3 to 222.0
-     - 234.6 to 272.0
-     - 315.9 to 366.4
+     - 190.5 to 224.6
+     - 235.7 to 272.8
+     - 317.4 to 365.3
    * - ``clk`` to ``desc_valid``, early and late
-     - 275.8, 378.6
-     - 349.1, 475.4
-     - 478.3, 646.0
+     - 276.9, 390.5
+     - 350.4, 501.9
+     - 481.0, 698.6
    * - ``clk`` to ``m_axi_arvalid``, early and late
-     - 297.6, 354.6
-     - 379.3, 447.8
-     - 523.3, 608.6
+     - 300.9, 356.7
+     - 387.3, 457.1
+     - 539.2, 635.7
    * - ``ref_clk`` tree
-     - 10.2 to 10.5
-     - 13.1 to 13.4
-     - 18.6 to 18.9
+     - 10.2 to 10.4
+     - 13.1 to 13.3
+     - 18.6 to 18.8
 
 The models carry the 5 % derates of the functional constraints, so their early and late figures lie further apart
-than the tree's midway arrivals in section Clocks. Outputs that are constant (``db_data[63:17]``,
-``m_axi_araddr[5:0]``, ``m_axi_arburst``, ``m_axi_arlen[7:3]``, ``m_axi_arsize``) have no arc, and the inputs
-without a setup arc are the two clocks, ``scan_en`` and the unread ``iommu_rsp_data[63:39]``.
+than the tree's midway arrivals in section Clocks. The late arc to ``desc_valid`` is 52.6 ps longer at SS than in
+release 1.0. It runs from the core reset synchronizer through the reset gating (Interface, section Resets), whose
+buffers came out slower in this layout, and it keeps +143.0 ps against its budget (section Port budgets). Outputs
+that are constant (``db_data[63:17]``, ``m_axi_araddr[5:0]``, ``m_axi_arburst``, ``m_axi_arlen[7:3]``,
+``m_axi_arsize``) have no arc, and the inputs without a setup arc are the two clocks, ``scan_en`` and the unread
+``iommu_rsp_data[63:39]``.
 
 Outline and pins
 ----------------
 
-The die is 270.27 x 170.10 um (45,973 um2) and the core 268.11 x 167.94 um, 1.08 um in from every side (run r13).
-The abstract's origin is the die's southwest corner. It blocks M1 to M7 over the whole outline, so the top routes
-across the block on M8 and M9 only and reaches the pins at the edge. Signal pins are small shapes on the die edge
-(0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.069 x 0.032 um on M6).
+The die is 270.27 x 170.10 um (45,973 um2) and the core 268.11 x 167.94 um, 1.08 um in from every side (run r21,
+as in release 1.0). The abstract's origin is the die's southwest corner. It blocks M1 to M7 over the whole outline,
+so the top routes across the block on M8 and M9 only and reaches the pins at the edge. Signal pins are small shapes
+on the die edge (0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.069 x 0.032 um on M6).
 
-.. list-table:: Signal pins by interface, abstract of run r13 (the same file as in runs r07 to r11)
+.. list-table:: Signal pins by interface, abstract of run r21 (the same file as in release 1.0)
    :header-rows: 1
 
    * - Interface
@@ -238,6 +253,10 @@ across the block on M8 and M9 only and reaches the pins at the edge. Signal pins
 Positions are pin centres measured from the die's southwest corner, as y on the west and east edges and as x on
 the north and south edges. The 1,442 signal pins and the two supply nets make the abstract's 1,444 pins.
 
+Release 1.1 changed neither the pins nor the outline. ``diff`` finds no difference between the abstract of run r21
+and that of release 1.0 built again from commit 8f6771c, and ``checks/abstract_compare.py`` finds the same outline
+and the same 1,444 pins with 1,592 shapes. A top that placed release 1.0 takes release 1.1 in the same place.
+
 Supply pins
 ~~~~~~~~~~~
 
@@ -272,8 +291,8 @@ Clocks
 The four pins stand within 0.9 um of each other just above the staging pair, near the southwest corner, where the
 NIC spine delivers the clocks. The tree of ``clk`` runs from there along a trunk to the middle of the block
 (Clocking). The constraints drive every input, ``clk`` included, with a ``BUFx4_ASAP7_75t_R``, and the insertion
-figures assume that edge. The insertion grows with the slew at the pin (in the slow model of run r13 from
-351.2 ps at a sharp edge to 383.7 ps at 320 ps), so ``clk`` must arrive with an edge at least as sharp as a
+figures assume that edge. The insertion grows with the slew at the pin (in the slow model of run r21 from
+349.8 ps at a sharp edge to 382.4 ps at 320 ps), so ``clk`` must arrive with an edge at least as sharp as a
 ``BUFx4_ASAP7_75t_R`` gives.
 
 Insertion delay
@@ -284,7 +303,7 @@ hand-off carries and the sign-off reads. A sink is a register or macro clock pin
 between the early and the late arrival, which with the symmetric 5 % derates is the tree without on-chip variation
 and is what the neighbours balance against. The derated columns give the earliest early and the latest late arrival.
 
-.. list-table:: Clock check on the layout of run r13
+.. list-table:: Clock check on the layout of run r21
    :header-rows: 1
 
    * - ``clk``
@@ -293,89 +312,91 @@ and is what the neighbours balance against. The derated columns give the earlies
      - FF, midway
      - FF, derated
    * - earliest sink (``u_template_store.u_slice3.u_ram``, clock pin)
-     - 311.9 ps
-     - 289.1 ps
-     - 191.6 ps
-     - 178.2 ps
-   * - latest sink (``u_descriptor_link.sent_entry[15]``)
-     - 348.7 ps
-     - 376.6 ps
-     - 211.4 ps
-     - 227.7 ps
+     - 313.4 ps
+     - 290.6 ps
+     - 192.4 ps
+     - 179.0 ps
+   * - latest sink
+     - 347.1 ps
+     - 375.2 ps
+     - 212.8 ps
+     - 229.3 ps
    * - spread
-     - 36.8 ps
-     - 87.5 ps
-     - 19.8 ps
-     - 49.5 ps
+     - 33.7 ps
+     - 84.6 ps
+     - 20.4 ps
+     - 50.3 ps
    * - mean of the 17,913 sinks
-     - 331.7 ps
+     - 332.4 ps
      -
-     - 202.2 ps
+     - 203.1 ps
      -
    * - port registers (2,093), range
-     - 324.2 to 348.7 ps
+     - 323.1 to 346.6 ps
      -
-     - 195.7 to 211.4 ps
+     - 195.7 to 212.5 ps
      -
    * - port registers, mean
-     - 332.2 ps
+     - 332.9 ps
      -
-     - 204.4 ps
+     - 205.2 ps
      -
    * - earliest port register
-     - ``u_translation_cache.g_entry[0].request[84]``
+     - ``u_axi_read_master.head_data_q[41]``
      -
-     - ``u_cfg_decoder.out_skid_data[19]``
+     - ``u_queue_poller.g_credit_group[14].g_counter[7].count_q[5]``
      -
 
 At the slow corner the check holds the latest sink to 350 ps, the spread to 80 ps and the port registers to 320 to
-350 ps. The fast corner is reported only. The latest late arrival at FF, 227.7 ps, is that of
-``u_descriptor_link.skid_data[326]``.
+350 ps. The fast corner is reported only. The latest sink at SS is ``u_doorbell_batcher.g_queue[136].count[5]``,
+both midway and late. At FF the latest midway arrival is that of ``u_doorbell_batcher.flush_limit[4]`` and the
+latest late arrival that of ``u_descriptor_link.skid_data[326]``. These are the figures of run r18 (Clocking,
+section Targets). Release 1.0 had its latest sink at 348.7 ps and its earliest port register at 324.2 ps.
 
-At each corner the sign-off's own extraction of run r13 matched the hand-off SPEF byte for byte except for the date
+At each corner the sign-off's own extraction of run r21 matched the hand-off SPEF byte for byte except for the date
 and the divider character in the header, so the project's check and the sign-off read the same parasitics. The
 sign-off takes the mean over the registers with the macros left out.
 
-.. list-table:: Sign-off's clock figures, run r13
+.. list-table:: Sign-off's clock figures, run r21
    :header-rows: 1
 
    * - Corner
      - Mean arrival at the registers
-     - Latest port register (``u_descriptor_link.sent_entry[15]``)
+     - Latest port register
      - Largest distance of a port register from the mean (2,109 registers, limit 47.2 ps)
    * - SS
-     - 331.7 ps
-     - 348.7 ps
-     - 17.0 ps
+     - 332.4 ps
+     - 346.6 ps (``u_descriptor_link.sent_entry[15]``)
+     - 14.2 ps
    * - TT
-     - 248.5 ps
-     - 260.3 ps
-     - 11.8 ps
+     - 249.3 ps
+     - 259.5 ps (``u_descriptor_link.credit_valid``)
+     - 10.2 ps
    * - FF
-     - 202.2 ps
-     - 211.4 ps
-     - 9.2 ps
+     - 203.1 ps
+     - 212.5 ps (``u_descriptor_link.credit_valid``)
+     - 9.4 ps
 
-The latest port register lies 1.3 ps inside the 350 ps that the neighbours balance against. The project's check
-holds that limit, and the sign-off judges the port registers only against their own mean.
+The latest port register lies 3.4 ps inside the 350 ps that the neighbours balance against (1.3 ps in release
+1.0). The project's check holds that limit, and the sign-off judges the port registers only against their own mean.
 
 The timing models give the tree as clock tree path arcs on ``clk``. At an input slew of 0 the rising arcs are:
 
-.. list-table:: Clock tree path arcs, hand-off models of run r13
+.. list-table:: Clock tree path arcs, hand-off models of run r21
    :header-rows: 1
 
    * - Model
      - Minimum
      - Maximum
    * - slow
-     - 297.7 ps
-     - 351.2 ps
+     - 299.3 ps
+     - 349.8 ps
    * - typical
-     - 225.0 ps
-     - 262.2 ps
+     - 226.1 ps
+     - 260.8 ps
    * - fast
-     - 184.5 ps
-     - 213.4 ps
+     - 185.4 ps
+     - 215.0 ps
 
 The maxima lie near the midway arrivals of the latest sinks, not near the derated ones. Whether the models carry
 the 5 % derates has not been established.
@@ -384,8 +405,8 @@ Port registers against the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. At the slow
-corner that mean is 331.7 ps in the sign-off of run r13, and the neighbours clock their port registers at 350 ps
-from the same spine. A neighbour's edge therefore comes 18.3 ps after the edge from which this block's budgets
+corner that mean is 332.4 ps in the sign-off of run r21, and the neighbours clock their port registers at 350 ps
+from the same spine. A neighbour's edge therefore comes 17.6 ps after the edge from which this block's budgets
 count. For a path between the block and a neighbour at the slow corner this means:
 
 .. list-table::
@@ -395,14 +416,14 @@ count. For a path between the block and a neighbour at the slow corner this mean
      - Setup
      - Hold
    * - into the block, launched by a neighbour
-     - the neighbour's clock-to-output and the wire must fit in the input budget less 18.3 ps
-     - 18.3 ps more margin than the minimum input delay of 0 assumes
+     - the neighbour's clock-to-output and the wire must fit in the input budget less 17.6 ps
+     - 17.6 ps more margin than the minimum input delay of 0 assumes
    * - out of the block, captured by a neighbour
-     - 18.3 ps more than the output budget
-     - the wire and the neighbour's hold time must cover 18.3 ps more than the minimum output delay of 0 assumes
+     - 17.6 ps more than the output budget
+     - the wire and the neighbour's hold time must cover 17.6 ps more than the minimum output delay of 0 assumes
 
 The neighbours' 350 ps is a slow-corner figure. At the typical and fast corners their own arrivals must be compared
-with 248.5 ps and 202.2 ps. A top that is timed with the block's models, or with its netlist and SPEF, sees every
+with 249.3 ps and 203.1 ps. A top that is timed with the block's models, or with its netlist and SPEF, sees every
 port register's own arrival and needs none of this bookkeeping. The offsets matter where budgets are split by hand.
 
 Port budgets
@@ -457,8 +478,9 @@ so the top must drive no weaker and load no heavier.
 The room inside the block is the period less the 28 ps of setup uncertainty and the budget. In ``shift`` the
 functional ports keep their budgets, because the port registers shift with the chains.
 
-Timed in OpenROAD for these notes, the hand-off netlist, SPEF and functional constraints of run r13 leave this
-slack inside the block against each budget. Setup is at the slow corner and hold at the fast one, each with the path that sets it.
+Timed in OpenROAD for these notes, the hand-off netlist, SPEF and functional SDC of run r21 leave this slack inside
+the block against each budget. Setup is at the slow corner and hold at the fast one, each with the path that sets
+it.
 
 .. list-table::
    :header-rows: 1
@@ -469,43 +491,82 @@ slack inside the block against each budget. Setup is at the slow corner and hold
      - Hold, inputs
      - Hold, outputs
    * - AXI4 read master
-     - +73.5 ps (``m_axi_arready``)
-     - +142.5 ps (``m_axi_arvalid``)
-     - +7.1 ps (``m_axi_rvalid``)
-     - +66.8 ps
+     - +86.5 ps (``m_axi_rvalid``)
+     - +116.2 ps (``m_axi_rready``)
+     - +11.4 ps (``m_axi_rvalid``)
+     - +62.5 ps
    * - IOMMU
-     - +44.9 ps (``iommu_req_ready``)
-     - +142.6 ps (``iommu_rsp_ready``)
-     - +12.3 ps
-     - +54.8 ps
+     - +48.6 ps (``iommu_req_ready``)
+     - +127.1 ps (``iommu_rsp_ready``)
+     - +20.3 ps
+     - +49.6 ps
    * - descriptor link
-     - +65.8 ps (``desc_ready``)
-     - +196.7 ps (``desc_valid``)
-     - +5.7 ps (``desc_credit_data``)
-     - +53.2 ps
+     - +57.8 ps (``desc_ready``)
+     - +143.0 ps (``desc_valid``)
+     - +16.7 ps (``desc_credit_valid``)
+     - +49.7 ps
    * - doorbell link
-     - +38.8 ps (``db_ready``)
-     - +196.3 ps (``db_valid``)
-     - +26.0 ps
-     - +55.5 ps
+     - +57.7 ps (``db_ready``)
+     - +143.3 ps (``db_valid``)
+     - +28.2 ps
+     - +51.9 ps
    * - configuration
-     - +139.6 ps (``cfg_in_valid``)
-     - +188.9 ps (``cfg_out_valid``)
-     - +8.0 ps
-     - +55.9 ps
+     - +110.9 ps (``cfg_in_valid``)
+     - +183.0 ps (``cfg_in_ready``)
+     - +14.7 ps
+     - +51.6 ps
    * - scan, in ``func``
-     - +274.4 ps
-     - +229.3 ps
-     - +7.0 ps
-     - +54.0 ps
+     - +286.2 ps
+     - +217.1 ps
+     - +9.1 ps
+     - +49.9 ps
 
-The ready inputs have the least setup room, because they pass control logic before their first register
-(``db_ready`` reaches ``u_doorbell_batcher.scan_queue`` through 16 cells). The sign-off's worst setup path of run
-r13 is the same one, at +37.3 ps, 1.5 ps below the table's figure on the same parasitics, a difference not traced.
-The worst setup paths to the handshake outputs start at the core reset synchronizer, whose output gates them
-(Interface, section Resets). Input hold rests on the 2,657 hold buffers behind the input ports (run r12) and keeps
-5.7 ps at the fast corner, so data from a neighbour that changes before the block's reference edge (202.2 ps after
-``clk`` at FF) eats into that margin.
+The valid and ready inputs have the least setup room, because they pass control logic before their first
+registers (Interface, section Valid and ready inputs). The worst is ``iommu_req_ready``, which reaches the skid
+buffer of the IOMMU request register through seven gates and three buffers. The sign-off's worst setup path of run
+r21 is the same one, at +48.9 ps. The project's constraints, which the sign-off reads, give 0.35 ps more setup
+slack than the written SDC at every valid and ready input on the same netlist and parasitics (1.41 ps on release
+1.0's views). The read-back allows 2 ps, and the cause of the difference has not been traced. The worst setup
+paths to the handshake outputs start at the core reset synchronizer, whose output gates them (Interface, section
+Resets).
+
+Hold is repaired at the fast corner, where it is least. The same views give at each corner:
+
+.. list-table:: Worst hold slack, run r21
+   :header-rows: 1
+
+   * - Endpoints
+     - SS
+     - TT
+     - FF
+   * - registers behind the functional inputs
+     - +40.9 ps
+     - +21.5 ps
+     - +11.4 ps
+   * - first flops of the chains, from ``scan_in`` in ``func``
+     - +34.0 ps
+     - +17.0 ps
+     - +9.1 ps
+   * - outputs
+     - +106.6 ps
+     - +71.1 ps
+     - +49.6 ps
+   * - every endpoint, sign-off
+     - +23.5 ps
+     - +14.8 ps
+     - +8.6 ps
+
+The worst functional input is ``m_axi_rvalid`` at every corner. Input hold rests on the 1,301 hold buffers and
+delay cells behind the input ports (``8_final_hold_buffers.rpt`` of run r21), against 2,657 buffers in release
+1.0. Release 1.0's views, built again from commit 8f6771c and timed in the same way, keep about the same at FF
+(+11.4 ps at ``desc_credit_data[6]``). Data from a neighbour that changes before the block's reference edge
+(203.1 ps after ``clk`` at FF) eats into that margin.
+
+The flow repairs hold at FF to 6 ps at every endpoint and to 10 ps at the SRAM data inputs, and the limits of
+release 1.1 require at least 6 ps of hold slack at FF in sign-off. A top that times the block flat, with its
+netlist, SPEF and constraints, can rely on those 6 ps inside the block and at its port registers. The top's own
+clock at the neighbours, its wires and its uncertainty then decide how much of the margin a boundary path keeps,
+so hold across the boundary must be judged in that flat timing and not from the models alone.
 
 Resets
 ------
@@ -529,7 +590,7 @@ Each reset enters through its own synchronizer (``u_core_reset``, ``u_ref_reset`
 and releases on the second rising edge of its clock after the pin rises. The logic behind the synchronizer resets
 synchronously, so the domain's clock must run while its reset is low. A pulse of any length holds the synchronized
 reset over two clock edges at least. The constraints bound the path from each reset pin to its synchronizer at
-943 ps, and run r13 found 308.6 ps at the slow corner for ``rst_n``.
+943 ps, and run r21 found 311.4 ps at the slow corner for ``rst_n`` (308.6 ps in release 1.0).
 
 From the cycle in which ``rst_n`` falls until release, the block drives ``m_axi_arvalid``, ``m_axi_rready``,
 ``iommu_req_valid``, ``iommu_rsp_ready``, ``desc_valid``, ``db_valid``, ``cfg_in_ready`` and ``cfg_out_valid`` low and
@@ -565,10 +626,10 @@ Scan
 
 The scan ports are ``scan_en``, ``scan_in[16:0]`` and ``scan_out[16:0]``, all on the south edge. ``scan_en`` is 0
 in functional operation and 1 while the chains shift. It reaches the 17,896 scan flops and the 387 clock gates
-(18,283 pins, at most 64 on a net, run r13) through a buffer tree, and as the gates' test enable it opens every
-gate.
+(18,283 pins, at most 64 on a net, run r21 as in release 1.0) through a buffer tree, and as the gates' test enable
+it opens every gate.
 
-.. list-table:: Chains of run r13
+.. list-table:: Chains of run r21 (the same as in release 1.0)
    :header-rows: 1
 
    * - Chains
@@ -591,24 +652,28 @@ gate.
 ASAP7's scan flops (``SDFHx1`` to ``SDFHx4``) have an inverting output only, and each chain runs from one flop's
 ``QN`` to the next flop's ``SI``, so every stage inverts. A bit leaves a chain inverted once for each flop it
 passed, and the values loaded into the flops of a chain alternate in polarity. The polarities in the table come
-from tracing the hand-off netlist of run r13, in which repair added buffers but no odd number of inverters on any
-scan path. The scan shift simulation of run r13 shifted a pseudo-random stream through all 17 chains of the routed
-netlist and found each stream delayed by its chain's length (``SCAN PASS``). It learns each chain's polarity rather
-than checking it. The six synchronizer flops stay out of the chains.
+from tracing the hand-off netlist of run r21. Ordering the chains by leaf kept their flops and ends, and no link
+between two flops, nor between a port and a chain end, passes an odd number of inverters. The scan shift
+simulation of run r21 shifted a pseudo-random stream through all 17 chains of the routed netlist and found each
+stream delayed by its chain's length (``SCAN PASS``). It learns each chain's polarity rather than checking it. The
+six synchronizer flops stay out of the chains.
 
 In ``shift`` both clocks run at 10 ns, ``scan_en`` is held at 1, and the chain ends have 3,000 ps budgets. The
-uncertainty and derates are those of ``func``. Run r13 signed off ``shift`` with +770.4 ps of setup slack and
-+657.7 ps of recovery slack at SS, and +4.3 ps of hold at FF. In ``func``, ``scan_en`` is held at 0. No mode
-times a change of ``scan_en``, so the tester must let it settle between shift and capture.
+uncertainty and derates are those of ``func``. Run r21 signed off ``shift`` with +654.8 ps of recovery slack at SS
+from ``rst_n``, the worst setup-side figure of the mode, +778.4 ps on the timer's crossing, +6,573.7 ps on the
+worst chain path, and +8.6 ps of hold at FF on a shift path. Release 1.0 gave +657.7 ps of recovery, +770.4 ps of
+setup and +4.3 ps of hold. In ``func``, ``scan_en`` is held at 0. No mode times a change of ``scan_en``, so the
+tester must let it settle between shift and capture.
 
 Power and IR drop
 -----------------
 
-The sign-off's power check of run r13 gives 100.2 mW at TT on the testbench's workload run, with ``clk`` at 943 ps.
-Of this, 77.7 mW is the macros' (what their Liberty states plus 3 mW for each SRAM), 5.3 mW the clock's and 1.7 mW
-leakage. The macro share makes the total an estimate. At 0.70 V it is about 143 mA on each rail.
+The sign-off's power check of run r21 gives 99.9 mW at TT on the testbench's workload run, with ``clk`` at 943 ps
+(100.2 mW in release 1.0). Of this, 77.7 mW is the macros' (what their Liberty states plus 3 mW for each SRAM),
+5.3 mW the clock's and 1.6 mW leakage. The macro share makes the total an estimate. At 0.70 V it is about 143 mA
+on each rail.
 
-.. list-table:: Static IR drop, run r13
+.. list-table:: Static IR drop, run r21 (the same as in release 1.0)
    :header-rows: 1
 
    * - Rail
@@ -640,12 +705,13 @@ typical view only (0.70 V, 25 C), with a clock-to-output of 218 ps and a setup a
 session loads that view at every corner, derated by 10 % (0.90 early, 1.10 late), so 240 ps of clock-to-output is
 used throughout. These figures rest on it and are estimates:
 
-- the hold slack at FF of run r13, +4.3 ps, whose worst path ends at a translation way's input
-  (``u_translation_cache.u_way0.u_ram``)
+- the hold slack at the SRAM data inputs at FF, +12.1 ps in run r21 at
+  ``u_queue_poller.u_context_bank0.u_ram``, which the flow repairs to 10 ps because these views are typical only
+  (the worst hold of the block, +8.6 ps, ends at a scan input and touches no macro)
 - the setup slack of every path into or out of a macro, among them the translation compare path (the worst setup
-  path of run r13, from ``db_ready`` at +37.3 ps, touches no macro)
-- the internal figures of the slow and fast models, such as the slow model's minimum period of 895.7 ps
-- the power of 100.2 mW and the IR drops of 1.26 % and 1.12 %
+  path of run r21, from ``iommu_req_ready`` at +48.9 ps, touches no macro)
+- the internal figures of the slow and fast models, such as the slow model's minimum period of 885.5 ps
+- the power of 99.9 mW and the IR drops of 1.26 % and 1.12 %
 
 The macros also have no layout in the GDS. LVS takes them as black boxes with their LEF pins, and DRC sees only
 those pins.
@@ -670,33 +736,41 @@ and allows at most 150 cells added and 300 moved.
 base's model constraints. It then compares the ECO revision's abstract with the base's
 (``checks/abstract_compare.py``), which must find the same pins and outline.
 
-On the layout of run 14 (``runs/r14_eco.rst``) the patch added 24 cells (13 gates, 2 flops, 4 inverters and 5
-repair buffers), removed 5 and moved none. The new flops joined chains 6 and 10, which now hold 1,119 flops each,
-on the leaf nets ``clknet_leaf_169`` and ``clknet_leaf_173``. The project's clock check gives the same tree as the
-base's: 17,915 sinks from 311.9 to 348.7 ps at SS, mean 331.8 ps, skew 36.8 ps, port registers 324.2 to 348.7 ps.
-The flow's timing of that layout is +32.2 ps of setup at SS and +4.9 ps of hold at FF.
+In run r21 the patch added 27 cells to the base of release 1.1 (11 gates, 2 flops, 11 inverters and 3 buffers,
+one of them a delay cell), removed 5 and moved none (``build/eco/flow/reports/9_eco.rpt``). The new flops joined
+chains 10 and 14, which now hold 1,119 flops each and so have turned inverting, on the leaf nets
+``clknet_leaf_173_clk_trunk9511`` and ``clknet_leaf_176_clk_trunk9511``. The project's clock check of the ECO
+layout gives 17,915 sinks from 313.5 to 348.2 ps at SS, mean 332.4 ps, skew 34.6 ps, and port registers from
+323.1 to 347.3 ps. The latest sink is now the new register ``u_translation_cache.permission_fault_event``, 1.1 ps
+later than the base's latest. The flow's timing of that layout is +34.5 ps of setup at SS and +8.6 ps of hold at
+FF. The sign-off of the ECO revision gave SIGNOFF PASS with 30 checks passed, setup +38.4 ps at SS (from
+``u_cfg_decoder.address[2]`` to ``u_cfg_decoder.read_value[3]``) and hold +8.6 ps at FF, and its abstract matched
+the base's outline and its 1,444 pins with 1,592 shapes.
 
-Release 1.0 built the ECO revision again from a clean checkout (run r16, ``runs/r16_release.rst``) with the same
-24 cells added, none moved and the same chains. Its sign-off gave SIGNOFF PASS with 30 checks passed, setup
-+35.4 ps at SS and hold +4.3 ps at FF, and its abstract matched the base's outline and its 1,444 pins with 1,592
-shapes.
+The ECO revision's SDC files take ``u_cfg_decoder.words_left[2]`` as the reference register of ``clk``, a register
+outside the clock gates, and the constraints read-back passes both of them. Its bad case for ``shift``
+(``tests/cases/sdc_gates_stopped.py``), which stops every clock gate, is expected to leave the reference register
+without a clock. Here the register kept its clock, and the read-back failed the case on other grounds instead (the
+reference register 3.54 ps from the mean arrival and 62,393 slacks apart), so make reported it as a miss and
+``make signoff`` of run r21 exited with status 2. Since commit 47c056e make knows the case by the registers that
+lose their clock (an infinite slack with the written constraints), which both revisions show.
+
+In release 1.0 (runs r14 and r16, ``runs/r14_eco.rst``) the same patch added 24 cells to the layout of run r13,
+its new flops joined chains 6 and 10, and the sign-off gave setup +35.4 ps at SS and hold +4.3 ps at FF.
 
 Open items
 ----------
 
-- The margins that the ECO revision keeps are small. In run r13 the latest sink of ``clk`` is 1.3 ps under
-  350 ps, the earliest port register 4.2 ps over 320 ps, and hold at FF has 4.3 ps, an estimate.
-- The written ``shift`` constraints are read back by no check, and a top that times them in OpenSTA loses the
-  shift budgets of ``clk`` (section How the views are made). The views check compares the models' corners with
-  each other, and no figure of the models has been compared with the block's own timing.
-- The block's hold margin at FF (+4.3 ps in run r13) is smaller than what the top's own wires and clock at the
-  boundary can take from it. Hold into, out of and inside the block should be judged by flat timing at the top, with
-  the block's netlist and SPEF, and not from the timing models alone.
+- The clock window that the ECO revision keeps is narrow. In run r21 its latest sink is 1.8 ps under 350 ps and
+  its earliest port register 3.1 ps over 320 ps (the base's 2.9 and 3.1 ps).
+- The views check compares the models' corners with each other, and no figure of the models has been compared
+  with the block's own timing. The written functional SDC gives 0.35 ps less setup slack at the valid and ready
+  inputs than the project's constraints on the same views (section Port budgets), a difference not traced.
+- Hold at FF keeps 8.6 ps in sign-off, 2.6 ps above the limit of 6 ps, and the SRAM inputs' figure rests on
+  typical views. How much of it a boundary path keeps depends on the top's own wires and clock, so hold into and
+  out of the block must be judged by flat timing at the top, with the block's netlist and SPEF, and not from the
+  timing models alone.
 - The macros have typical views only and no layout. LVS traced the GDS's metal to the cells' pins, because the kit
-  has no LVS deck. In run r13 the DRC deck ran on 101 of the die's 504 windows and did not judge 54,341 markers in
-  16 rules that stock blocks also break.
+  has no LVS deck. In run r21 the DRC deck ran on 101 of the die's 504 windows and did not judge 55,563 markers in
+  16 rules that stock blocks also break (54,341 in release 1.0).
 - No mode times a change of ``scan_en``, and shift is constrained at 10 ns only.
-- The chains are stitched by place before the tree exists, which costs 5,752 hold buffers on scan paths. Ordering
-  them by clock leaf (run r12) cut that to 919 but lost setup and insertion margin, and was not kept.
-- The Interface document states that every input is registered at the boundary, while the ready inputs pass
-  control logic before their first register (section Port budgets).

@@ -12,10 +12,12 @@ Ports
 -----
 
 Every valid/ready pair transfers a word in each cycle in which both are high at a rising edge of ``clk``. A source
-never withdraws a valid word and never changes it until it is taken. Every input is registered at the boundary and
-every output comes from a register, except for the reset gating described under Resets and for the ready inputs.
-A ready input steers the output register of its link in the same cycle, so it passes a few gates before the first
-register, within its port budget.
+never withdraws a valid word and never changes it until it is taken. Every output is driven by a register through
+buffers and inverters only, or is one of the constant bits given in the tables below. The eight valid and ready
+outputs listed under Resets are also gated with the core reset. A data input reaches only the boundary registers of
+its port, through at most their load select. The valid and ready inputs pass control logic before their first
+registers, as given in Valid and ready inputs. No input reaches an output in the same cycle, except ``rst_n``
+through the reset gating.
 
 .. list-table:: Clocks, resets and scan
    :header-rows: 1
@@ -225,6 +227,86 @@ register, within its port budget.
      - out
      - 1
      - last word of a response
+
+Valid and ready inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+A valid or ready input decides in its own cycle whether a word moves, so it steers registers directly.
+The table gives those registers and the path of least setup slack from each input in release 1.1 (run r21), on the
+hand-off netlist and parasitics at the slow corner with the hand-off's functional SDC. Cells are counted from the
+pin to the register, as gates (inverters included) plus buffers (delay cells included). The input delay counts
+from the mean clock arrival at the registers (see Integration, Port budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Input delay (ps)
+     - First registers, steered in the same cycle
+     - Cells
+     - Setup slack at SS (ps)
+     - Path to an output
+   * - ``m_axi_arready``
+     - 470
+     - the read address register (valid, address, ID and length) and the valid of its skid buffer
+     - 4 + 2
+     - +103.6
+     - none
+   * - ``iommu_req_ready``
+     - 500
+     - the request register and its skid buffer, valid and data of both
+     - 7 + 3
+     - +48.6
+     - none
+   * - ``desc_ready``
+     - 375
+     - the descriptor register (valid, data and queue), the valid and clock gate of its skid buffer, and the queue of
+       sent descriptors that feeds the doorbell counts
+     - 6 + 6
+     - +57.8
+     - none
+   * - ``db_ready``
+     - 375
+     - the doorbell FIFO (fill level, head valid and the four entries), the timeout scanner (position and
+       candidate), the valid of the count update stage, and the count ready towards the descriptor link
+     - 16 + 1
+     - +57.7
+     - none
+   * - ``cfg_out_ready``
+     - 425
+     - the response word register and its skid buffer, valid, data and last of both
+     - 4 + 1
+     - +144.2
+     - none
+   * - ``m_axi_rvalid``
+     - 470
+     - the valids of the read data register and its skid buffer, the ``m_axi_rready`` register, and the clock
+       gates of both data registers
+     - 2 + 1
+     - +86.5
+     - none
+   * - ``iommu_rsp_valid``
+     - 500
+     - the valid of the response register and the load enable of its data
+     - 3 + 2
+     - +81.4
+     - none
+   * - ``desc_credit_valid``
+     - 375
+     - the valid of the credit return register and the load enable of its queue and count
+     - 3 + 4
+     - +112.6
+     - none
+   * - ``cfg_in_valid``
+     - 425
+     - the packet word register and its skid buffer (valid, data and last), and the ``cfg_in_ready`` register
+     - 3 + 5
+     - +110.9
+     - none
+
+A neighbour must drive each of these inputs within the input delay of its interface, and the slack is all that the
+block leaves beyond it. Because no output depends on an input in the same cycle, a neighbour can derive its ready
+from the block's valid, or its valid from the block's ready, without forming a loop through the block.
 
 Rings and work requests
 -----------------------

@@ -109,9 +109,11 @@ Size
 The planned size of the block is about 70,000 placed cells, against the first estimate of about 50,000. The
 difference lies in the flops and what ASAP7 adds around them: the 16-entry park buffer, an inverter beside most
 flops (the scan flops have only an inverting output, and synthesis keeps each register's polarity), the ports'
-buffers, and after placement the clock tree and about 9,400 hold buffers. The table counts the cells of the frozen
-netlist's layout (runs r07 to r11, the same layout) by ``flow/size.tcl``, placed after detailed placement and
-routed after filling. Taps include the end cells of the rows, and neither count includes taps, fill or macros.
+buffers, and after placement the clock tree and about 3,800 hold buffers. The table counts the cells of the frozen
+netlist's layout in release 1.1 (runs r18 and r21, the same layout) by ``flow/size.tcl``, placed after detailed
+placement and routed after filling. Taps include the end cells of the rows, and neither count includes taps, fill
+or macros. The routed cells cover 12,355 um2. Release 1.0 routed the same placement to 79,698 cells and 12,798 um2,
+with 9,447 hold buffers, 5,752 of them on scan paths between clock leaves.
 
 .. list-table::
    :header-rows: 1
@@ -122,11 +124,11 @@ routed after filling. Taps include the end cells of the rows, and neither count 
      - What they are
    * - logic
      - 36,006
-     - 34,867
+     - 34,859
      - combinational cells of synthesis, tie cells included
    * - inverters beside the flops
      - 9,233
-     - 8,845
+     - 9,120
      - inverters at a flop's QN output or at its D input
    * - scan flops
      - 17,896
@@ -146,23 +148,23 @@ routed after filling. Taps include the end cells of the rows, and neither count 
      - trunk, trim, tree and macro clock buffers
    * - hold buffers
      - 0
-     - 9,447
-     - repair after the tree and after global routing (run r12 classifies them)
+     - 3,767
+     - buffers and delay cells of the hold repair after the tree and after global routing
    * - port buffers
      - 1,351
      - 1,351
      - one at each port in use
    * - scan enable tree
      - 1,028
-     - 785
+     - 751
      - buffers and inverters that carry ``scan_en`` to 17,896 flops and 387 clock gates
    * - timing repair
      - 3,589
-     - 4,949
+     - 4,934
      - buffers, inverters and split cells of setup and slew repair
    * - all
      - 69,496
-     - 79,698
+     - 74,236
      -
    * - taps and end cells (not counted)
      - 6,396
@@ -330,11 +332,12 @@ software can quiesce the block before a reset.
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns. Clock gates are
 ICG cells whose test enable is ``scan_en``. Scan flops are swapped in after the floorplan, and chains are stitched by
 location after the first global placement: 16 chains in ``clk`` and one in ``ref_clk``, none starting or ending on a
-synchronizer. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
+synchronizer. The tree stage orders each chain again by clock leaf, with the same flops and ends (Floorplan). The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
 
-Ports are registered at the boundary, with skid buffers on the valid/ready pairs (a ready input steers its output
-register in the same cycle), because the port budgets
-(375 to 500 ps outside) leave 415 to 540 ps inside the block. Ports are driven by a ``BUFx4_ASAP7_75t_R`` and loaded
+Outputs come from registers, and data inputs enter the boundary registers of their port, with skid buffers on
+the valid/ready pairs, because the port budgets (375 to 500 ps outside) leave 415 to 540 ps inside the block. The
+valid and ready inputs pass control logic before their first registers within that time, and no input reaches an
+output in the same cycle (Interface, Valid and ready inputs). Ports are driven by a ``BUFx4_ASAP7_75t_R`` and loaded
 with 4 fF. The neighbours balance against a clock insertion delay of 350 ps, so the port registers' clock is built
 close to that figure (see Floorplan).
 

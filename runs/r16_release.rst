@@ -74,3 +74,13 @@ r15 (``pictures/r15_final.png``, ``pictures/r15_eco_cells.png``).
 
 Not run: flat timing of the block inside a top, a comparison of the models' figures with the block's own timing,
 and any read-back of the shift SDC.
+
+Correction, after release 1.0: the cause given above for the shift SDC was wrong. The read-back session read the
+kit's slow libraries as they stand, whose ``ICG`` cells give their falling arc from ``CLK`` the condition
+``(ENA) + (!ENA * SE)``. With ``scan_en`` at 1 that condition is true, and OpenSTA then disables the unconditional
+rising arc, so the registers behind the clock gates had no rising edge in that session, and the project's
+``constraints/pcg_shift.sdc`` lost the same registers there. The sign-off reads those cells without the condition,
+and its shift timing of this run clocks all 17,914 registers (worst hold +15.6 ps at SS, at
+``u_doorbell_batcher.g_queue[59].count[5]/SI``). The read-back now reads them in the same way and covers both modes.
+On this run's views the shift SDC passes it (reference register 0.03 ps before the mean arrival, slack within 2 ps
+at 56,822 pins), and so does the ECO revision's (0.02 ps after, 56,828 pins).

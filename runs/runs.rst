@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow. Slack is at the slow corner (SS) unless noted, and hold at the fast corner
-(FF) once the clock tree exists. A dash means that the stage was not reached.
+(FF) once the clock tree exists. A dash means that the stage was not reached or the figure not taken. From run
+r17 on, slack marked "flow" is the flow's own extracted figure and the rest is the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +208,83 @@ Each row is one run of the flow. Slack is at the slow corner (SS) unless noted, 
      - 0
      - 79,717
      - 12,800
+   * - r17, chains by clock leaf, first try (wire values dropped at global route)
+     - flow of 890996f with the wire values set while the constraints were read
+     - global route
+     - -62.6
+     - -283.7
+     - -11.3
+     - 0
+     - -
+     - -
+     - -
+   * - r17, chains by clock leaf, constraints after the parasitics
+     - flow of 890996f with hold to 5 ps, 8 ps at the SRAM inputs, no delay cells
+     - GDS
+     - +36.6 flow
+     - 0
+     - +5.8 flow
+     - 0
+     - 0
+     - 76,081
+     - 12,577
+   * - r18, hold to 6 ps with delay cells, layout of release 1.1
+     - 890996f
+     - GDS
+     - +48.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 74,236
+     - 12,355
+   * - r19, late leaves resized, not kept
+     - flow of 890996f with the late leaves resized
+     - GDS
+     - +43.6 flow
+     - 0
+     - +7.9 flow
+     - 0
+     - 0
+     - 74,340
+     - 12,332
+   * - r20, release 1.0's flow with chains by leaf, old order within a leaf
+     - 8f6771c with the reordering
+     - GDS
+     - +29.9 flow
+     - 0
+     - +8.1 flow
+     - 0
+     - 0
+     - -
+     - -
+   * - r20, the same with the nearest flop first
+     - 8f6771c with the reordering
+     - GDS
+     - +32.3 flow
+     - 0
+     - +7.8 flow
+     - 0
+     - 0
+     - -
+     - -
+   * - r21, release 1.1, ``pcg``, SIGNOFF PASS (``make signoff`` exit 2, see r22)
+     - ead6b8e, clean clone
+     - GDS
+     - +48.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 74,236
+     - 12,355
+   * - r21, release 1.1, ``pcg_eco``, SIGNOFF PASS
+     - ead6b8e, clean clone
+     - GDS
+     - +38.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 74,258
+     - 12,358
