@@ -239,7 +239,7 @@ row whose run does not exist yet or fails is marked as a miss.
      - high
      - The block carries a hold goal of 6 ps at FF in every mode. Hold is repaired to 6 ps, with 4 ps more at the
        SRAM data inputs, where sign-off landed below the flow's figure.
-     - runs r18 and r21 (sign-off hold +8.6 ps at FF)
+     - runs r18 and r22 (sign-off hold +8.6 ps at FF)
    * - D2
      - 9,447 hold buffers stand in the routed base, 5,752 of them on shift paths between flops on different clock
        leaves, since the chains are stitched before the leaves exist. Each one costs area and loads a functional
@@ -248,7 +248,7 @@ row whose run does not exist yet or fails is marked as a miss.
      - The tree stage orders each chain again by leaf, with the flops of a leaf from the nearest one on, and the
        hold repair may use the kit's delay cells. The routed base holds 3,767 hold buffers, 1,271 of them on scan
        paths, and 12,355 um2 of cells against the cap of 12,600 um2.
-     - runs r17, r18 and r21; scan shift simulation through all 17 chains
+     - runs r17, r18 and r22; scan shift simulation through all 17 chains
    * - D3
      - The latency trim aimed the mean arrival at a fixed 332 ps. With the earliest port register and the latest
        sink 24.5 ps apart (324.2 and 348.7 ps), a trim that lands on its aim can leave the latest sink a fraction of
@@ -274,7 +274,7 @@ row whose run does not exist yet or fails is marked as a miss.
      - The margin is raised only where sign-off lands short of the flow, the SRAM clock pins, by a larger hold
        uncertainty during the repair alone. ``make signoff`` reports the worst hold of each class in the
        sign-off's timing against the flow's margin.
-     - runs r17 and r18; ``hold_landing.rpt`` of run r21
+     - runs r17 and r18; ``hold_landing.rpt`` of run r22
    * - D6
      - The flow's own timing sessions (tree, global route, report, ECO) read the constraints before any
        parasitics, so the port budgets' reference register is picked on arrivals without wires. In run r15 that
@@ -282,7 +282,7 @@ row whose run does not exist yet or fails is marked as a miss.
      - medium
      - Every session that repairs or reports timing reads the constraints after the estimate or the extracted SPEF,
        logs its reference register and its distance from the mean arrival, and stops beyond 0.5 ps.
-     - runs r17 and r21 (within 0.05 ps at every stage)
+     - runs r17 and r22 (within 0.08 ps at every stage)
    * - D7
      - The integration notes and run r16 said that OpenSTA passes no edge through a clock gate whose test enable is
        held at 1, so that the written shift SDC leaves most registers unclocked. The sign-off's own shift timing of

@@ -11,15 +11,17 @@ testbench's workload run measures 500 descriptors per 1,000 cycles (run r21, as 
 
 For each revision the hand-off is the layout (GDS), an abstract (LEF), timing models at the slow, typical and fast
 corners (Liberty), the routed netlist (Verilog) with its parasitics (SPEF), and the constraints of the modes
-``func`` and ``shift`` (SDC). Release 1.1 is run r21, ``make signoff`` on a clean clone of commit ead6b8e with the
+``func`` and ``shift`` (SDC). Release 1.1 is run r22, ``make signoff`` on a clean clone of commit 47c056e with the
 RTL frozen at commit 1688712 as before. Its base revision is the layout that run r18 first built. The tree stage
 orders the scan chains by clock leaf, hold is repaired at the fast corner to 6 ps (10 ps at the SRAM data inputs)
 with the kit's delay cells among the buffers, and every session that repairs or reports timing reads the
-constraints after the parasitics. Run r21 rebuilt that layout with the same reference registers, the same
-latency trim and the same sign-off figures as run r18 (74,236 cells, 12,355.1 um2, setup +48.9 ps at SS, hold
-+8.6 ps at FF). The sign-off gave SIGNOFF PASS with 30 checks passed for both revisions. ``make signoff`` itself
-ended with an error, on a bad case of the ECO revision's constraints read-back alone (section ECO revision), and
-every other check of the project passed. Release 1.0 is commit 8f6771c, run r16, on the layout of run r13, whose
+constraints after the parasitics. Runs r21 and r22 rebuilt that layout with the same reference registers, the
+same latency trim and the same sign-off figures as run r18 (74,236 cells, 12,355.1 um2, setup +48.9 ps at SS, hold
++8.6 ps at FF). The sign-off gave SIGNOFF PASS with 30 checks passed for both revisions in both runs, and in run
+r22 every check of the project passed. Run r21, on commit ead6b8e, reported one bad case of the ECO revision's
+constraints read-back as a miss (section ECO revision). The hand-off files of run r22 are those of run r21 byte for
+byte, but for the dates in the headers of the SPEF and the GDS, so the figures below, measured on run r21's files,
+hold for release 1.1. Release 1.0 is commit 8f6771c, run r16, on the layout of run r13, whose
 chains were stitched by place and whose hold was repaired to 5 ps. Both releases have the same outline and pins,
 and the abstract of run r21 is that of release 1.0 byte for byte (section Outline and pins). The figures below come
 from run r21 unless they name another run, and a figure that equals release 1.0's says so. The ECO revision takes
@@ -753,7 +755,8 @@ outside the clock gates, and the constraints read-back passes both of them. Its 
 without a clock. Here the register kept its clock, and the read-back failed the case on other grounds instead (the
 reference register 3.54 ps from the mean arrival and 62,393 slacks apart), so make reported it as a miss and
 ``make signoff`` of run r21 exited with status 2. Since commit 47c056e make knows the case by the registers that
-lose their clock (an infinite slack with the written constraints), which both revisions show.
+lose their clock (an infinite slack with the written constraints), which both revisions show, and run r22 passed
+it on both.
 
 In release 1.0 (runs r14 and r16, ``runs/r14_eco.rst``) the same patch added 24 cells to the layout of run r13,
 its new flops joined chains 6 and 10, and the sign-off gave setup +35.4 ps at SS and hold +4.3 ps at FF.

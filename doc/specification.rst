@@ -110,7 +110,7 @@ The planned size of the block is about 70,000 placed cells, against the first es
 difference lies in the flops and what ASAP7 adds around them: the 16-entry park buffer, an inverter beside most
 flops (the scan flops have only an inverting output, and synthesis keeps each register's polarity), the ports'
 buffers, and after placement the clock tree and about 3,800 hold buffers. The table counts the cells of the frozen
-netlist's layout in release 1.1 (runs r18 and r21, the same layout) by ``flow/size.tcl``, placed after detailed
+netlist's layout in release 1.1 (runs r18, r21 and r22, the same layout) by ``flow/size.tcl``, placed after detailed
 placement and routed after filling. Taps include the end cells of the rows, and neither count includes taps, fill
 or macros. The routed cells cover 12,355 um2. Release 1.0 routed the same placement to 79,698 cells and 12,798 um2,
 with 9,447 hold buffers, 5,752 of them on scan paths between clock leaves.
@@ -332,7 +332,8 @@ software can quiesce the block before a reset.
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns. Clock gates are
 ICG cells whose test enable is ``scan_en``. Scan flops are swapped in after the floorplan, and chains are stitched by
 location after the first global placement: 16 chains in ``clk`` and one in ``ref_clk``, none starting or ending on a
-synchronizer. The tree stage orders each chain again by clock leaf, with the same flops and ends (Floorplan). The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
+synchronizer. The tree stage orders each chain again by clock leaf, with the same flops and ends (Floorplan). The
+scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
 
 Outputs come from registers, and data inputs enter the boundary registers of their port, with skid buffers on
 the valid/ready pairs, because the port budgets (375 to 500 ps outside) leave 415 to 540 ps inside the block. The

@@ -101,4 +101,4 @@ Both goals of release 1.1 are met on this layout with room: hold at FF 2.6 ps ab
 245 um2 under the cap. The delay cells halved the area of the hold repair at a higher margin. The flow's own
 extraction gave the same setup and hold as the sign-off (+48.9 and +8.6 ps). The layout of this run is the base of
 release 1.1. The flow was run twice more with only comments and a load check changed, and gave the same routed DEF
-byte for byte. Not run here: the other sign-off checks, which run r21 made on the same layout.
+byte for byte. Not run here: the other sign-off checks, which runs r21 and r22 made on the same layout.

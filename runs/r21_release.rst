@@ -37,7 +37,20 @@ infinite slack with the written constraints, which both revisions show (65,305 a
 itself did not change.
 
 Run r22 was the same command on a clean clone of commit 47c056e, which holds that change and the ECO revision's
-power in the record. R22_RESULT
+power in the record, again with empty build and home folders. It took 95 minutes (23:50 to 01:25) and exited 0,
+with SIGNOFF PASS for both revisions, every project script and bad case passing, and the ECO netlist proved equal
+to the patched RTL. Both bad cases of the shift read-back were now reported as caught:
+
+::
+
+    ok   tests/cases/sdc_gates_stopped.py: FAIL 65305 slacks differ by more than 2.0 ps, ... inf ps written)   (base)
+    ok   tests/cases/sdc_gates_stopped.py: FAIL 62393 slacks differ by more than 2.0 ps, ... inf ps written)   (ECO)
+
+Every figure of both sign-off reports equals run r21's, but for the time of the RTL simulation, and so does every
+line that the project's scripts printed. The routed DEF, the abstract, the timing models, the netlist and both SDC
+files of the base are those of run r21 byte for byte, and the SPEF and GDS differ only in the dates in their
+headers. Release 1.1 is commit 47c056e, run r22. The figures below hold for both runs. The pictures of run r21,
+identical to those of run r22, are ``pictures/r21_final.png`` and ``pictures/r21_eco_cells.png``.
 
 Own scripts on the base (both runs):
 

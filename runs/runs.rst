@@ -288,3 +288,23 @@ r17 on, slack marked "flow" is the flow's own extracted figure and the rest is t
      - 0
      - 74,258
      - 12,358
+   * - r22, release 1.1, ``pcg``, SIGNOFF PASS, ``make signoff`` exit 0
+     - 47c056e, clean clone
+     - GDS
+     - +48.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 74,236
+     - 12,355
+   * - r22, release 1.1, ``pcg_eco``, SIGNOFF PASS
+     - 47c056e, clean clone
+     - GDS
+     - +38.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 74,258
+     - 12,358

@@ -9,15 +9,15 @@ with twelve SRAM macros. The specification is in `doc/specification.rst`, the po
 
 ![routed layout](runs/pictures/layout_small.png)
 
-Both revisions are **signed off**. Release 1.1 is commit ead6b8e: `make signoff` on a clean clone of it built
+Both revisions are **signed off**. Release 1.1 is commit 47c056e: `make signoff` on a clean clone of it built
 the base revision `pcg` and the functional ECO `pcg_eco` to GDS and hand-off views, and gave SIGNOFF PASS for both
-(run r21, `runs/r21_release.rst`). Every project script passed as well, but one bad case of the constraints
-read-back was reported as a miss on the ECO revision, although the read-back failed on it, so `make signoff`
-exited 2; commit 47c056e corrects how the case is recognised. Its base layout is that of run r18
-(`runs/r18_hold_margin.rst`), rebuilt cell for cell. Release 1.0 is commit 8f6771c (run r16) and was rebuilt from
-it to the same layout and views. The base RTL is frozen at commit 1688712, and both releases build it.
+with the project's own scripts passing (run r22, `runs/r21_release.rst`). Its base layout is that of run r18
+(`runs/r18_hold_margin.rst`), rebuilt cell for cell. Run r21, on commit ead6b8e, had given the same files and
+figures, but reported a miss on one bad case of the constraints read-back that the read-back had caught. Release
+1.0 is commit 8f6771c (run r16), and its layout and views were built again from it with the same figures. The base
+RTL is frozen at commit 1688712, and both releases build it.
 
-| Target | Limit | Release 1.1 (run r21) | Release 1.0 (run r16) | Source |
+| Target | Limit | Release 1.1 (run r22) | Release 1.0 (run r16) | Source |
 |---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | +48.9 ps (func) | +37.3 ps | sign-off slack check |
 | Hold at FF with 8 ps uncertainty | slack >= 6 ps (goal) | +8.6 ps (func and shift) | +4.3 ps | sign-off slack check and goals |
@@ -50,9 +50,9 @@ The ECO revision `pcg_eco` adds the write-permission rule (`doc/interface.rst`, 
 patches in `eco/` and a scripted stage on the base's routed database (`make eco`, `flow/9_eco.tcl`). It is signed
 off by `signoff/pcg_eco.toml`, which holds it to the same locked limits, a `[frozen]` table against the base and
 its own goals. The stage is described in run r14 (`runs/r14_eco.rst`); in release 1.1 the same scripts ran on the
-new base, and the figures below come from run r21.
+new base, and the figures below come from run r22.
 
-| Target | Limit | Release 1.1 (run r21) | Release 1.0 (run r16) | Source |
+| Target | Limit | Release 1.1 (run r22) | Release 1.0 (run r16) | Source |
 |---|---|---|---|---|
 | Cells added by the patch | at most 150 | 27 (11 gates, 11 inverters, 2 flops, 2 buffers, 1 hold delay cell); 5 removed | 24 | sign-off goals |
 | Cells moved | at most 300 | 0 | 0 | sign-off goals |
@@ -96,7 +96,7 @@ Release 1.1 rebuilt the base layout from the same netlist and placement, and the
 ### Size
 
 The block places at about 70,000 cells instead of the first estimate of about 50,000. Counted by what they serve
-(`flow/size.tcl`, layout of run r21, the same as in run r18):
+(`flow/size.tcl`, layout of run r22, the same as in runs r18 and r21):
 
 | Cells | Placed | Routed | Routed in release 1.0 |
 |---|---|---|---|
@@ -173,7 +173,7 @@ at three corners, netlist, SPEF and SDC for each mode, both SDC files read back)
 revisions with the goals of 6 ps of hold at FF and the cell area caps met, from one `make signoff` of a clean
 checkout with the project's own floorplan, scan, clock, cell, four-state, scan shift, views, constraints read-back
 and ECO slack checks passing, each with its bad cases, and the ECO netlist proved equal to the patched RTL (run
-r21). The pending list is empty.
+r22). The pending list is empty.
 
 Open:
 
@@ -191,5 +191,5 @@ Open:
 - The visit model at 3 queues is cut down (one credit for two of the queues, one queue switched, configuration
   accesses only as pending-bit clears) to finish within five minutes; the specification lists what it leaves out.
 
-The figures come from run r21, release 1.1, made from commit ead6b8e on the RTL of commit 1688712, unless the table
-names another run. Run r18 made the same layout with the same sign-off slack, area and power figures.
+The figures come from run r22, release 1.1, made from commit 47c056e on the RTL of commit 1688712, unless the table
+names another run. Runs r18 and r21 made the same layout with the same sign-off figures.
