@@ -126,8 +126,8 @@ The block places at about 70,000 cells instead of the first estimate of about 50
 (`signoff run signoff/pcg.toml --only lock,design,bench,coverage,mutants`), the flow through global placement with
 its failure conditions, the equivalence proof of that netlist against the RTL, detailed placement, the early
 sign-off on the placed DEF, the floorplan and scan check with its bad cases, the four-state reset simulation and the
-scan shift simulation with its bad case. It took 10.5 minutes on a clean clone of commit ead6b8e, with an empty
-home folder and a release run sharing the machine. Results go to `build/`, which should be a link to a scratch
+scan shift simulation with its bad case. It took 10.7 minutes on a clean clone of commit be5cc0a, with an empty
+home folder (10.5 minutes on commit ead6b8e beside a release run). Results go to `build/`, which should be a link to a scratch
 folder.
 
 `make signoff` rebuilds the base's layout and hand-off views, runs the whole sign-off and then the project's own
