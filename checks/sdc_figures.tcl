@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] timing_libraries.tcl]
 
 # the hand-off netlist and parasitics at the slow corner, as a top would read them
 read_lef $::env(TECH_LEF)
@@ -6,32 +6,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
 
-# The kit's clock gates put the condition ENA + !ENA * SE on their falling arc from CLK. With SE held at 1 in
-# shift it is true, and OpenSTA then disables the unconditional rising arc beside it, so no rising edge passes an
-# open gate. The libraries are read without that condition, as the sign-off reads them.
-set liberty_dir [file rootname $::env(CHECK_FIGURES)].liberty
-file mkdir $liberty_dir
-set changed 0
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  if {[file extension $lib] eq ".lib"} {
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    incr changed $count
-    if {$count} {
-      puts "[file tail $lib]: $count clock gate arcs without their condition"
-      set lib $liberty_dir/[file tail $lib]
-      set file [open $lib w]
-      puts -nonewline $file $text
-      close $file
-    }
-  }
-  read_liberty $lib
-}
-if {!$changed} {
-  error "no clock gate arc with the condition ENA + !ENA * SE in the libraries"
-}
+read_timing_libraries slow [file rootname $::env(CHECK_FIGURES)].liberty
 read_verilog $::env(CHECK_NETLIST)
 link_design $::env(DESIGN_NAME)
 
