@@ -561,8 +561,36 @@ abstract-compare-case: $(HANDOFF)/views.done
 report_figures = python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
   print(sys.argv[1], *(f"{name} {figures[name]:g}" for name in sys.argv[2:]))' $(1) $(2)
 
+# rules of the write permission proved on the ECO revision's RTL: the sticky flag of STATUS in the
+# configuration decoder, and the lowest hitting way in the translation cache
+ECO_PROOFS := $(BUILD)/eco_proofs
+ECO_RULES := permission_flag permission_way
+
+# each bad case is a patch on a copy of the ECO revision's RTL, with the rule and the assertion it must fail
+ECO_PROOF_CASES := eco_rule_clear_wins:permission_flag:set_and_clear_sets \
+  eco_rule_highest_way:permission_way:fault_from_lowest_way
+
+.PHONY: eco-proofs eco-proof-cases
+eco-proofs: $(ECO_DIR)/design.json
+	@status=0; for rule in $(ECO_RULES); do \
+	  checks/eco_rules/prove.sh $$rule $(ECO_SOURCES)/rtl $(ECO_PROOFS)/good || status=1; \
+	done; exit $$status
+
+eco-proof-cases: $(ECO_DIR)/design.json
+	@misses=0; for case in $(ECO_PROOF_CASES); do \
+	  IFS=: read -r name rule property <<< "$$case"; \
+	  patch=tests/cases/$$name.patch; work=$(ECO_PROOFS)/$$name; log=$$work/$${rule}_prove/logfile.txt; \
+	  rm -rf $$work && mkdir -p $$work && cp -r $(ECO_SOURCES)/rtl $$work/ && \
+	  patch -s -p1 -d $$work < $$patch || { echo "MISS $$patch: the patch does not apply"; misses=$$((misses + 1)); continue; }; \
+	  checks/eco_rules/prove.sh $$rule $$work/rtl $$work > $$work/prove.txt; \
+	  failed=$$(grep -m1 -o "failed assertion [^ ]*\.$$property at [^ ]*" $$log 2>/dev/null); \
+	  if grep -q 'DONE (FAIL, rc=' $$log 2>/dev/null && [ -n "$$failed" ]; \
+	  then echo "ok   $$patch: $$(grep -m1 -o 'DONE (FAIL.*' $$log) $$failed"; \
+	  else echo "MISS $$patch: the proof of $$rule did not fail on $$property"; misses=$$((misses + 1)); fi; \
+	done; test $$misses -eq 0
+
 # continuous integration: bench, coverage and mutants, flow through global placement with its failure conditions,
-# equivalence, placement, early sign-off and the floorplan check with its bad cases
+# equivalence, placement, early sign-off, the floorplan check with its bad cases, and the proofs of the ECO's rules
 CI_FUNCTION := lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/pcg.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(SIGNOFF_OUT)/ci
@@ -575,10 +603,15 @@ ci:
 	$(MAKE) fourstate
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-case
+	$(MAKE) eco-proofs eco-proof-cases
+
+# the ECO's rules proved, with their bad cases
+HANDOFF_CHECKS := eco-proofs eco-proof-cases
 
 # the whole sign-off from a clean checkout: the layout to GDS and the hand-off views, every check of the
 # sign-off command, then the project's own scripts; then the same for the ECO revision, built on the base's
-# routed database, with its size from the report, and the pictures of both; one whole run at a time
+# routed database, with those of the hand-off, its size from the report, and the pictures of both; one whole
+# run at a time
 .PHONY: signoff
 signoff: $(RESULTS)/final.gds $(HANDOFF)/views.done $(addprefix $(HANDOFF)/$(DESIGN),.v .spef .gds)
 	status=0; \
@@ -591,6 +624,7 @@ signoff: $(RESULTS)/final.gds $(HANDOFF)/views.done $(addprefix $(HANDOFF)/$(DES
 	signoff run signoff/pcg_eco.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/pcg_eco || status=1; \
 	$(call hold_landing,pcg_eco,$(ECO_REPORTS)/hold_landing.rpt) || status=1; \
 	$(MAKE) --keep-going eco-checks || status=1; \
+	$(MAKE) --keep-going $(HANDOFF_CHECKS) || status=1; \
 	$(MAKE) pictures eco-picture || status=1; \
 	$(call report_figures,$(SIGNOFF_OUT)/pcg_eco/report.json,cells_added cells_moved) || status=1; \
 	exit $$status

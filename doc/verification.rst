@@ -539,15 +539,52 @@ The bench was also run outside the sign-off on variants of the RTL, each built i
      - All twelve runs pass. The flag in the attempts around the clear turns from clear to set one attempt later,
        which the bench cannot tell from a longer path to the flag.
 
+Proofs of the two rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports cannot show two rules of the Interface (section Write permission): that a fault and a clear of
+``PERMISSION_FAULT`` in the same cycle leave the flag set, and that a page standing in two ways of its set with
+different write permission bits is judged by the lower way. Both are proved on the ECO revision's RTL with SymbiYosys
+(``make eco-proofs``, ``checks/eco_rules/``), and each proof fails on a planted fault (``make eco-proof-cases``). A
+proof passes only on the tool's PASS for every property, counted against the rules file; an unknown result, a time-out
+of 120 s or a missing status fails. The ECO revision's routed netlist is proved equal to the patched RTL
+(``make eco-equivalence``), so the rules hold in the layout as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Rule
+     - Properties, each proved by k-induction
+     - Planted fault, and the property that fails
+   * - Sticky flag, in ``cfg_decoder``
+     - A fault event and a clear (a ``STATUS`` write with bit 3 set) in one cycle leave the flag set; a clear alone
+       clears it, a fault alone sets it, and otherwise it holds; reset clears it. ``STATUS`` bit 3 reads the flag,
+       and a ``STATUS`` read response carries it. Three covers reach a fault beside a clear, a clear alone and a read
+       of the set flag from reset through whole packets. Depth 10, ``scan_en`` at 0, reset in the first cycle.
+     - ``tests/cases/eco_rule_clear_wins.patch``: the clear wins; ``set_and_clear_sets`` fails at step 6 of a
+       trace from reset
+   * - Lower way, in ``translation_cache``
+     - With the four ways' SRAM words free in every cycle, a lookup faults exactly when it hits, is a receive
+       request and the lowest hitting way has write permission 0; a hit takes the lowest hitting way's page frame;
+       the fault event follows the dispatched lookup by one cycle. Two covers reach two hitting ways that differ in
+       write permission, with the lower one writable and not. Depth 2, any start state.
+     - ``tests/cases/eco_rule_highest_way.patch``: the highest hitting way decides; ``fault_from_lowest_way``
+       fails with ways 2 and 3 hitting
+
+Each proof took 2 to 3 s. The proof of the flag covers the register and its read path in the configuration decoder,
+not the output buffer from the response word to ``cfg_out_data``. A cover of two hitting ways from reset was not
+reached within 10 minutes, since the 256-cycle sweep comes first, so those covers start from any state.
+
 Not checked
 ~~~~~~~~~~~
 
 - Which cycle of the block a clear takes effect in, and in which cycle a fault sets the flag, cannot be seen at the
   ports. The attempts around the clear hold the meeting, but a clear that wins over a fault in its own cycle is not
-  found.
+  found by the bench. The proof of the sticky flag above covers that case.
 - The flag is not judged in ``STATUS`` reads made while a fault may be in flight or may have met a clear. In the twelve
   runs no checked read was left unjudged (``permission_status_reads_open`` is 0), because before each of them either a
   fault had been offered since the last clear or none could have been set.
 - The model fixes each page's answer when its request is sent and never changes it, so no run puts a page in two
-  ways of a set with different permission bits, and the use of the lower way (Interface, section Write permission)
-  is not checked.
+  ways of a set with different permission bits, and the bench does not check the use of the lower way (Interface,
+  section Write permission). The proof of the lower way above covers it.
