@@ -589,6 +589,55 @@ eco-proof-cases: $(ECO_DIR)/design.json
 	  else echo "MISS $$patch: the proof of $$rule did not fail on $$property"; misses=$$((misses + 1)); fi; \
 	done; test $$misses -eq 0
 
+# change of scan_en between shift and capture: the documented window timed on the hand-off views of both
+# revisions at both corners, setup and hold at every scan flop and clock gate
+# The views are not rebuilt here, so the hand-off must have been made first.
+SCAN_ENABLE_DIR := $(BUILD)/scan_enable
+SCAN_ENABLE_WINDOW := checks/scan_enable_window.tcl
+SCAN_ENABLE_CASES := $(sort $(wildcard tests/cases/scan_enable_*.tcl))
+
+# one corner of one revision, one thread: $(call scan_enable,HANDOFF,CORNER,OUTPUT,EDIT)
+scan_enable = CHECK_CORNER=$(2) CHECK_NETLIST=$(CURDIR)/$(1)/$(DESIGN).v CHECK_SPEF=$(CURDIR)/$(1)/$(DESIGN).spef \
+  CHECK_SDC=$(CURDIR)/$(SDC_SHIFT) CHECK_WINDOW=$(CURDIR)/$(SCAN_ENABLE_WINDOW) CHECK_REPORT=$(CURDIR)/$(3).rpt \
+  $(if $(4),CHECK_EDIT=$(CURDIR)/$(4)) \
+  $(OPENROAD) -no_init -no_splash -threads 1 -exit checks/scan_enable_check.tcl < /dev/null > $(3).log 2>&1
+
+SCAN_ENABLE_VIEWS := $(foreach dir,$(HANDOFF) $(ECO_HANDOFF),$(dir)/$(DESIGN).v $(dir)/$(DESIGN).spef)
+
+.PHONY: scan-enable-check scan-enable-check-case
+scan-enable-check:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@for file in $(SCAN_ENABLE_VIEWS); do test -s $$file || { echo "FAIL scan enable: no $$file"; exit 1; }; done
+	@$(call scan_enable,$(HANDOFF),slow,$(SCAN_ENABLE_DIR)/base_slow) & base_slow=$$!; \
+	$(call scan_enable,$(HANDOFF),fast,$(SCAN_ENABLE_DIR)/base_fast) & base_fast=$$!; \
+	$(call scan_enable,$(ECO_HANDOFF),slow,$(SCAN_ENABLE_DIR)/eco_slow) & eco_slow=$$!; \
+	$(call scan_enable,$(ECO_HANDOFF),fast,$(SCAN_ENABLE_DIR)/eco_fast) & eco_fast=$$!; \
+	status=0; for name in base_slow base_fast eco_slow eco_fast; do \
+	  wait $${!name}; code=$$?; log=$(SCAN_ENABLE_DIR)/$$name.log; report=$(SCAN_ENABLE_DIR)/$$name.rpt; \
+	  grep -E '^(FAIL|clock arrival|setup|hold)' $$log | sed "s/^/$${name%_*} /"; \
+	  if [ $$code -ne 0 ] || grep -q '^Error' $$log; then \
+	    echo "FAIL scan enable $$name: the session exited with $$code, see $$log"; status=1; \
+	  elif [ "$$(tail -1 $$report 2>/dev/null)" != "$${name#*_}: the window holds" ]; then \
+	    echo "FAIL scan enable $$name: $$report is missing or incomplete"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	  echo "ok   $(SCAN_ENABLE_WINDOW): $$(sed -n 's/^window: //p' $(SCAN_ENABLE_DIR)/base_slow.log), on both revisions"; \
+	fi; \
+	exit $$status
+
+# each bad case must make the check fail on the base revision at the fast corner
+scan-enable-check-case:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@test -n "$(SCAN_ENABLE_CASES)" || { echo "MISS tests/cases/scan_enable_*.tcl: no bad case"; exit 1; }
+	@misses=0; for case in $(SCAN_ENABLE_CASES); do \
+	  name=$(SCAN_ENABLE_DIR)/$$(basename $$case .tcl); \
+	  $(call scan_enable,$(HANDOFF),fast,$$name,$$case); code=$$?; \
+	  if [ $$code -ne 0 ] && grep -qE '^FAIL (setup|hold) at fast: .* slack -' $$name.log && ! grep -q '^Error' $$name.log; \
+	  then echo "ok   $$case: $$(grep -m1 '^FAIL' $$name.log)"; \
+	  else echo "MISS $$case: the check did not report the fault"; misses=$$((misses + 1)); fi; \
+	done; test $$misses -eq 0
+
 # continuous integration: bench, coverage and mutants, flow through global placement with its failure conditions,
 # equivalence, placement, early sign-off, the floorplan check with its bad cases, and the proofs of the ECO's rules
 CI_FUNCTION := lock,design,bench,coverage,mutants
@@ -605,8 +654,8 @@ ci:
 	$(MAKE) scan-shift-case
 	$(MAKE) eco-proofs eco-proof-cases
 
-# the ECO's rules proved, with their bad cases
-HANDOFF_CHECKS := eco-proofs eco-proof-cases
+# the change of scan_en timed on both revisions, and the ECO's rules proved, each with its bad cases
+HANDOFF_CHECKS := scan-enable-check scan-enable-check-case eco-proofs eco-proof-cases
 
 # the whole sign-off from a clean checkout: the layout to GDS and the hand-off views, every check of the
 # sign-off command, then the project's own scripts; then the same for the ECO revision, built on the base's
