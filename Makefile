@@ -561,6 +561,67 @@ abstract-compare-case: $(HANDOFF)/views.done
 report_figures = python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
   print(sys.argv[1], *(f"{name} {figures[name]:g}" for name in sys.argv[2:]))' $(1) $(2)
 
+# Flat timing of two copies of the hand-off netlist and parasitics in a context top of the NIC, at the three
+# corners and in both modes, beside the block alone under its own constraints, for each revision. The views are
+# not rebuilt here, so the hand-off must have been made first.
+FLAT_DIR := $(BUILD)/flat
+STA ?= sta
+FLAT_SESSIONS := $(foreach session,alone flat,$(foreach corner,slow typical fast,\
+  $(foreach mode,func shift,$(session)_$(corner)_$(mode))))
+FLAT_SCRIPTS := checks/flat_timing.tcl checks/context_read.tcl checks/timing_libraries.tcl
+
+# one session, one core: $(call flat_session,HANDOFF,SESSION_CORNER_MODE,FIGURES,CONTEXT,SPEF,CONTEXT_SDC)
+flat_session = CHECK_SESSION=$(word 1,$(subst _, ,$(2))) CHECK_CORNER=$(word 2,$(subst _, ,$(2))) \
+  CHECK_MODE=$(word 3,$(subst _, ,$(2))) CHECK_FIGURES=$(CURDIR)/$(3) CHECK_NETLIST=$(CURDIR)/$(1)/$(DESIGN).v \
+  CHECK_SPEF=$(CURDIR)/$(5) CONTEXT_DIR=$(CURDIR)/$(4) \
+  CONTEXT_SDC=$(CURDIR)/$(or $(6),tests/cases/nic_context_$(word 3,$(subst _, ,$(2))).sdc) \
+  CHECK_SDC=$(CURDIR)/constraints/pcg_$(word 3,$(subst _, ,$(2))).sdc \
+  $(STA) -no_init -no_splash -exit checks/flat_timing.tcl < /dev/null > $(3:.txt=.log) 2>&1 && grep -qx end $(3)
+
+# $(call flat_revision,NAME,HANDOFF)
+# A stamp of the views' content stands for them, since their own rules reach back to synthesis.
+define flat_revision
+$(FLAT_DIR)/$(1)/views.sha: FORCE
+	@for file in $(2)/$(DESIGN).v $(2)/$(DESIGN).spef; do test -s $$$$file || { echo "FAIL flat timing: no $$$$file"; exit 1; }; done
+	$$(call stamp,$(2)/$(DESIGN).v $(2)/$(DESIGN).spef,echo '$(STA)')
+
+$(FLAT_DIR)/$(1)/context/nic_context.v: $(FLAT_DIR)/$(1)/views.sha tests/cases/nic_context.py
+	@mkdir -p $$(@D)
+	python3 tests/cases/nic_context.py $(2)/$(DESIGN).v $$(@D)
+
+$(FLAT_DIR)/$(1)/%.txt: $(FLAT_DIR)/$(1)/context/nic_context.v $(FLAT_SCRIPTS) tests/cases/nic_context_func.sdc \
+  tests/cases/nic_context_shift.sdc $(SDC_FUNC) $(SDC_SHIFT)
+	$$(call flat_session,$(2),$$*,$$@,$(FLAT_DIR)/$(1)/context,$(2)/$(DESIGN).spef) || { tail -3 $$(@:.txt=.log); exit 1; }
+endef
+$(eval $(call flat_revision,base,$(HANDOFF)))
+$(eval $(call flat_revision,eco,$(ECO_HANDOFF)))
+
+FLAT_FIGURES := $(foreach revision,base eco,$(addprefix $(FLAT_DIR)/$(revision)/,$(addsuffix .txt,$(FLAT_SESSIONS))))
+
+.PHONY: flat-timing flat-timing-case
+flat-timing:
+	$(MAKE) -j 6 $(FLAT_FIGURES)
+	python3 checks/flat_compare.py base $(FLAT_DIR)/base eco $(FLAT_DIR)/eco | tee $(FLAT_DIR)/flat_timing.rpt
+
+# bad cases on the base at the slow corner in func mode: a copy's nets without parasitics, clocks left ideal, and
+# the figures of a session missing
+FLAT_CASES := $(FLAT_DIR)/cases
+flat-timing-case: $(FLAT_DIR)/base/alone_slow_func.txt $(FLAT_DIR)/base/context/nic_context.v
+	@mkdir -p $(FLAT_CASES)/flat_spef_cut $(FLAT_CASES)/flat_clock_ideal $(FLAT_CASES)/flat_figures_missing
+	python3 tests/cases/flat_spef_cut.py $(HANDOFF)/$(DESIGN).spef $(FLAT_CASES)/flat_spef_cut/cut.spef
+	python3 tests/cases/flat_clock_ideal.py tests/cases/nic_context_func.sdc $(FLAT_CASES)/flat_clock_ideal/ideal.sdc
+	$(call flat_session,$(HANDOFF),flat_slow_func,$(FLAT_CASES)/flat_spef_cut/flat_slow_func.txt,$(FLAT_DIR)/base/context,$(FLAT_CASES)/flat_spef_cut/cut.spef) & cut=$$!; \
+	$(call flat_session,$(HANDOFF),flat_slow_func,$(FLAT_CASES)/flat_clock_ideal/flat_slow_func.txt,$(FLAT_DIR)/base/context,$(HANDOFF)/$(DESIGN).spef,$(FLAT_CASES)/flat_clock_ideal/ideal.sdc) & ideal=$$!; \
+	wait $$cut; wait $$ideal
+	@misses=0; for case in flat_spef_cut:'unannotated driver u_port.*u_core_reset.* with [0-9]* loads' \
+	  flat_clock_ideal:'clock clk is not propagated' flat_figures_missing:'flat_slow_func.txt: missing'; do \
+	  name=$${case%%:*}; pattern=$${case#*:}; dir=$(FLAT_CASES)/$$name; \
+	  test $$name = flat_figures_missing || cp $(FLAT_DIR)/base/alone_slow_func.txt $$dir/; \
+	  if ! python3 checks/flat_compare.py --slow-func base $$dir > $$dir/compare.log 2>&1 && grep -qE "^FAIL .*$$pattern" $$dir/compare.log; \
+	  then echo "ok   tests/cases/$$name: $$(grep -m1 -E "^FAIL .*$$pattern" $$dir/compare.log)"; \
+	  else echo "MISS tests/cases/$$name: the flat timing did not report the fault"; misses=$$((misses + 1)); fi; \
+	done; test $$misses -eq 0
+
 # rules of the write permission proved on the ECO revision's RTL: the sticky flag of STATUS in the
 # configuration decoder, and the lowest hitting way in the translation cache
 ECO_PROOFS := $(BUILD)/eco_proofs
@@ -654,8 +715,9 @@ ci:
 	$(MAKE) scan-shift-case
 	$(MAKE) eco-proofs eco-proof-cases
 
-# the change of scan_en timed on both revisions, and the ECO's rules proved, each with its bad cases
-HANDOFF_CHECKS := scan-enable-check scan-enable-check-case eco-proofs eco-proof-cases
+# the hand-off read as the NIC's top reads it, on both revisions, and the ECO's rules proved, each with its bad
+# cases
+HANDOFF_CHECKS := flat-timing flat-timing-case scan-enable-check scan-enable-check-case eco-proofs eco-proof-cases
 
 # the whole sign-off from a clean checkout: the layout to GDS and the hand-off views, every check of the
 # sign-off command, then the project's own scripts; then the same for the ECO revision, built on the base's
