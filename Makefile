@@ -622,6 +622,78 @@ flat-timing-case: $(FLAT_DIR)/base/alone_slow_func.txt $(FLAT_DIR)/base/context/
 	  else echo "MISS tests/cases/$$name: the flat timing did not report the fault"; misses=$$((misses + 1)); fi; \
 	done; test $$misses -eq 0
 
+# reset assertion through the synchronizers' clear arcs to the eight handshake outputs, and the release, on the
+# hand-off views of both revisions, alone and flat in the context top, at the three corners
+# The views are not rebuilt here, so the hand-off must have been made first.
+RESET_DIR := $(BUILD)/reset_check
+RESET_LIMIT := 943
+RESET_CORNERS := slow typical fast
+RESET_CASES := $(sort $(wildcard tests/cases/reset_*.tcl))
+
+# the FAIL line that each bad case must give
+reset_case_reset_arcs_disabled := no max assertion path from rst_n through the clear arc
+reset_case_reset_slow_tree := assertion delay from rst_n to .* above $(RESET_LIMIT) ps
+
+# one session, one thread: $(call reset_session,HANDOFF,SESSION,CORNER,OUTPUT,CONTEXT,EDIT)
+reset_session = CHECK_SESSION=$(2) CHECK_CORNER=$(3) CHECK_NETLIST=$(CURDIR)/$(1)/$(DESIGN).v \
+  CHECK_SPEF=$(CURDIR)/$(1)/$(DESIGN).spef CHECK_SDC=$(CURDIR)/$(SDC_FUNC) \
+  CONTEXT_SDC=$(CURDIR)/tests/cases/nic_context_func.sdc $(if $(5),CONTEXT_DIR=$(CURDIR)/$(5)) CHECK_FIGURES=$(CURDIR)/$(4).txt \
+  $(if $(6),CHECK_EDIT=$(CURDIR)/$(6)) \
+  $(STA) -no_init -no_splash -threads 1 -exit checks/reset_assertion.tcl < /dev/null > $(4).log 2>&1
+
+# the three corners of both revisions in one session kind, side by side, then their FAIL lines
+# $(call reset_sessions,SESSION)
+define reset_sessions
+sessions=""; \
+for revision in base eco; do \
+  handoff=$$([ $$revision = base ] && echo $(HANDOFF) || echo $(ECO_HANDOFF)); \
+  for corner in $(RESET_CORNERS); do \
+    name=$(RESET_DIR)/$$revision/$(1)_$$corner; \
+    $(call reset_session,$$handoff,$(1),$$corner,$$name,$(RESET_DIR)/$$revision/context) & sessions="$$sessions $$!:$$name"; \
+  done; \
+done; \
+for session in $$sessions; do \
+  wait $${session%%:*}; code=$$?; name=$${session#*:}; \
+  grep '^FAIL' $$name.log | sed "s|^|$$name: |"; \
+  if [ $$code -ne 0 ] || grep -q '^Error' $$name.log; then \
+    echo "FAIL reset check $$name: the session exited with $$code, see $$name.log"; status=1; \
+  fi; \
+done
+endef
+
+RESET_VIEWS := $(foreach dir,$(HANDOFF) $(ECO_HANDOFF),$(dir)/$(DESIGN).v $(dir)/$(DESIGN).spef)
+
+.PHONY: reset-check reset-check-case
+reset-check:
+	@for file in $(RESET_VIEWS); do test -s $$file || { echo "FAIL reset check: no $$file"; exit 1; }; done
+	@mkdir -p $(RESET_DIR)/base/context $(RESET_DIR)/eco/context
+	python3 tests/cases/nic_context.py $(HANDOFF)/$(DESIGN).v $(RESET_DIR)/base/context
+	python3 tests/cases/nic_context.py $(ECO_HANDOFF)/$(DESIGN).v $(RESET_DIR)/eco/context
+	@status=0; start=$$(date +%s); \
+	$(call reset_sessions,flat); \
+	$(call reset_sessions,alone); \
+	echo "reset check sessions: $$(( $$(date +%s) - start )) s"; \
+	python3 checks/reset_summary.py $(RESET_LIMIT) $(RESET_DIR)/base $(RESET_DIR)/eco || status=1; \
+	exit $$status
+
+# each bad case must make the check fail on the base revision alone at the slow corner, with its own FAIL line
+# $(call reset_case_result,CASE), after the sessions, whose ids are the positional parameters
+reset_case_result = wait $$1; code=$$?; shift; \
+  log=$(RESET_DIR)/cases/$(basename $(notdir $(1))).log; pattern='$(reset_case_$(basename $(notdir $(1))))'; \
+  if [ $$code -ne 0 ] && [ -n "$$pattern" ] && grep -qE "^FAIL .*$$pattern" $$log && ! grep -q '^Error' $$log; \
+  then echo "ok   $(1): $$(grep -m1 -E "^FAIL .*$$pattern" $$log)"; \
+  else echo "MISS $(1): the check did not report the fault"; misses=$$((misses + 1)); fi
+
+reset-check-case:
+	@test -s $(HANDOFF)/$(DESIGN).v && test -s $(HANDOFF)/$(DESIGN).spef || { echo "FAIL reset check: no base views"; exit 1; }
+	@test -n "$(RESET_CASES)" || { echo "MISS tests/cases/reset_*.tcl: no bad case"; exit 1; }
+	@mkdir -p $(RESET_DIR)/cases
+	@sessions=""; \
+	$(foreach case,$(RESET_CASES),$(call reset_session,$(HANDOFF),alone,slow,$(RESET_DIR)/cases/$(basename $(notdir $(case))),,$(case)) & sessions="$$sessions $$!"; ) \
+	set -- $$sessions; misses=0; \
+	$(foreach case,$(RESET_CASES),$(call reset_case_result,$(case)); ) \
+	test $$misses -eq 0
+
 # rules of the write permission proved on the ECO revision's RTL: the sticky flag of STATUS in the
 # configuration decoder, and the lowest hitting way in the translation cache
 ECO_PROOFS := $(BUILD)/eco_proofs
@@ -717,7 +789,8 @@ ci:
 
 # the hand-off read as the NIC's top reads it, on both revisions, and the ECO's rules proved, each with its bad
 # cases
-HANDOFF_CHECKS := flat-timing flat-timing-case scan-enable-check scan-enable-check-case eco-proofs eco-proof-cases
+HANDOFF_CHECKS := flat-timing flat-timing-case reset-check reset-check-case scan-enable-check scan-enable-check-case \
+  eco-proofs eco-proof-cases
 
 # the whole sign-off from a clean checkout: the layout to GDS and the hand-off views, every check of the
 # sign-off command, then the project's own scripts; then the same for the ECO revision, built on the base's
