@@ -106,11 +106,34 @@ proc boundary_bits {session} {
 # Setup and hold slack of the boundary paths: through each input pin, and into each output pin. Each bit's are
 # written, then the worst of each interface. Inputs that the block does not read, and outputs tied to a constant,
 # have no path and are counted apart; a model has no arc for them.
+# In the context top a pin's slack on an input path reads up to 52 ps better than the worst path through it, since
+# OpenSTA gives the pin the reconvergence credit of another path. Every boundary path of a copy parts from its
+# capture clock at the copy's tap of the spine, so inputs are read without the credit, and the tap's own spread
+# between late and early arrival is added back. Outputs are read at the neighbours' registers, where the credit
+# is the path's own.
 proc boundary_slacks {session boundary out} {
   set worst [dict create]
   set counts [dict create unread 0 constant 0 without_arcs 0]
+  set credits [dict create]
+  if {$session ne "alone"} {
+    foreach copy {u_port0 u_port1} tap {u_spine_tap_0/Y u_spine_tap_1/Y} {
+      foreach clock {clk ref_clk} {
+        set pin [get_pins [expr {$clock eq "clk" ? $tap : "u_ref_clk_root/Y"}]]
+        set credit [expr {[arrival $pin $clock max] - [arrival $pin $clock min]}]
+        dict set credits $copy $clock $credit
+        puts $out [format "reconvergence_credit copy {%s} %s %.3f" $copy $clock $credit]
+      }
+    }
+    set inputs [lsearch -all -inline -index 2 $boundary input]
+    set boundary [concat [lsearch -all -inline -index 2 $boundary output] $inputs]
+  }
+  set crpr_off 0
   foreach bit $boundary {
     lassign $bit copy pin direction interface clock cell register
+    if {$session ne "alone" && $direction eq "input" && !$crpr_off} {
+      sta::set_crpr_enabled 0
+      set crpr_off 1
+    }
     if {$session ne "alone"} {
       set objects [get_pins [expr {$direction eq "input" ? "$cell/Y" : "$register/D"}]]
     } else {
@@ -129,6 +152,9 @@ proc boundary_slacks {session boundary out} {
     foreach {side property} {setup slack_max hold slack_min} {
       set slack [tcl::mathfunc::min {*}[lmap object $objects {get_property $object $property}]]
       if {$slack ne "INF" && $slack ne "-INF" && abs($slack) < 1e6} {
+        if {$crpr_off} {
+          set slack [expr {$slack + [dict get $credits $copy $clock]}]
+        }
         lappend slacks $slack
         set key "{$copy} $interface $direction $side"
         if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
@@ -153,6 +179,9 @@ proc boundary_slacks {session boundary out} {
     } else {
       puts $out "fault no setup or hold path at [prefix $copy]$pin"
     }
+  }
+  if {$crpr_off} {
+    sta::set_crpr_enabled 1
   }
   dict for {key value} $worst {
     puts $out [format "boundary copy %s slack %.2f pin {%s}" $key {*}$value]

@@ -38,7 +38,7 @@ def read(path):
         return None
     for line in lines:
         word = line.split(" ", 1)[0]
-        if word in ("session", "end", "boundary_bits", "neighbour_delay", "bit"):
+        if word in ("session", "end", "boundary_bits", "neighbour_delay", "bit", "reset", "reconvergence_credit"):
             continue
         if word == "fault":
             figures["faults"].append(line[6:])

@@ -261,6 +261,16 @@ foreach {side delay threshold} {setup max 150 hold min 60} {
   puts $out "class_threshold $side $threshold"
 }
 
+# the resets' bound to each copy's synchronizers, as the timing models give it
+if {$session eq "flat" && $mode eq "func"} {
+  foreach copy $copies {
+    foreach reset {rst_n ref_rst_n} {
+      set path [lindex [find_timing_paths -from [get_ports $reset] -through [get_pins $copy/$reset] -path_delay max] 0]
+      puts $out [format "reset copy {%s} %s setup %.3f" $copy $reset [get_property $path slack]]
+    }
+  }
+}
+
 # boundary paths by interface, and of each bit
 boundary_slacks $session $boundary $out
 
