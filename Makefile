@@ -125,6 +125,8 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb flow/stream.py
 
 # hand-off views: abstract, timing models at each corner, constraints of each mode, netlist, parasitics
 # and layout
+# The timing models get the margins that a top needs to read them no more optimistic than flat timing.
+model_margins = for corner in slow typical fast; do python3 flow/model_margin.py $(1)/$(DESIGN)_$$corner.lib || exit 1; done
 HANDOFF := $(FLOW_BUILD)/handoff
 VIEW_SESSIONS := abstract slow typical fast func shift
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.lef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc .v .spef .gds)
@@ -133,11 +135,12 @@ $(HANDOFF)/model.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/views.done: $(RESULTS)/final.odb $(HANDOFF)/model.sdc $(SDC_SHIFT) flow/views.tcl
+$(HANDOFF)/views.done: $(RESULTS)/final.odb $(HANDOFF)/model.sdc $(SDC_SHIFT) flow/views.tcl flow/model_margin.py
 	for view in $(VIEW_SESSIONS); do \
 	  VIEW=$$view VIEWS_DIR=$(CURDIR)/$(HANDOFF) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) SDC_SHIFT=$(CURDIR)/$(SDC_SHIFT) \
 	  SDC_MODEL=$(CURDIR)/$(HANDOFF)/model.sdc $(call layout_stage,flow/views.tcl,$(LOGS)/view_$$view.log) || exit 1; \
 	done
+	$(call model_margins,$(HANDOFF))
 	touch $@
 
 $(HANDOFF)/$(DESIGN).v: $(RESULTS)/final.v
@@ -520,13 +523,14 @@ eco-scan-shift: $(ECO_RESULTS)/final.v $(ECO_REPORTS)/scan_chains.rpt
 
 # hand-off views of the ECO revision, one session a view as for the base
 $(ECO_HANDOFF)/views.done: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.spef $(HANDOFF)/model.sdc $(SDC_SHIFT) \
-  flow/views.tcl
+  flow/views.tcl flow/model_margin.py
 	@mkdir -p $(@D) $(ECO_LOGS)
 	for view in $(VIEW_SESSIONS); do \
 	  VIEW=$$view VIEWS_DIR=$(CURDIR)/$(ECO_HANDOFF) RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
 	  SDC_SHIFT=$(CURDIR)/$(SDC_SHIFT) SDC_MODEL=$(CURDIR)/$(HANDOFF)/model.sdc \
 	  $(call layout_stage,flow/views.tcl,$(ECO_LOGS)/view_$$view.log) || exit 1; \
 	done
+	$(call model_margins,$(ECO_HANDOFF))
 	touch $@
 
 $(ECO_HANDOFF)/$(DESIGN).v: $(ECO_RESULTS)/final.v
@@ -694,6 +698,77 @@ reset-check-case:
 	$(foreach case,$(RESET_CASES),$(call reset_case_result,$(case)); ) \
 	test $$misses -eq 0
 
+# timing models against flat timing: the NIC's context top with two copies of the block, read once as the
+# hand-off models and once flat (the flat timing's own figures), at each corner in functional mode, on both
+# revisions
+# The views are not rebuilt here, so the hand-off must have been made first. Each session takes one thread.
+MODEL_DIR := $(BUILD)/models
+MODEL_CORNERS := slow typical fast
+MODEL_SDC := tests/cases/nic_context_model.sdc
+MODEL_SCRIPTS := checks/model_timing.tcl checks/context_read.tcl checks/timing_libraries.tcl
+
+# the models read, from the hand-off of each revision
+MODEL_LIBS_base ?= $(HANDOFF)
+MODEL_LIBS_eco ?= $(ECO_HANDOFF)
+
+# one model session: $(call model_session,MODEL,CORNER,FLAT FIGURES,FIGURES)
+model_session = CHECK_CORNER=$(2) CHECK_MODEL=$(CURDIR)/$(1) CHECK_FLAT=$(CURDIR)/$(3) CHECK_FIGURES=$(CURDIR)/$(4) \
+  CONTEXT_DIR=$(CURDIR)/$(dir $(3))context CONTEXT_SDC=$(CURDIR)/$(MODEL_SDC) \
+  $(STA) -no_init -no_splash -exit checks/model_timing.tcl < /dev/null > $(basename $(4)).log 2>&1 \
+  || { tail -5 $(basename $(4)).log; exit 1; }
+
+# The model sessions take seconds and always run, whichever models are read.
+$(MODEL_DIR)/base/model_%.txt: $(MODEL_LIBS_base)/$(DESIGN)_%.lib $(FLAT_DIR)/base/flat_%_func.txt $(MODEL_SCRIPTS) \
+  $(MODEL_SDC) FORCE
+	@mkdir -p $(@D)
+	$(call model_session,$<,$*,$(FLAT_DIR)/base/flat_$*_func.txt,$@)
+
+$(MODEL_DIR)/eco/model_%.txt: $(MODEL_LIBS_eco)/$(DESIGN)_%.lib $(FLAT_DIR)/eco/flat_%_func.txt $(MODEL_SCRIPTS) \
+  $(MODEL_SDC) FORCE
+	@mkdir -p $(@D)
+	$(call model_session,$<,$*,$(FLAT_DIR)/eco/flat_$*_func.txt,$@)
+
+MODEL_PAIRS := $(foreach revision,base eco,$(foreach corner,$(MODEL_CORNERS), \
+  $(revision):$(corner) $(FLAT_DIR)/$(revision)/flat_$(corner)_func.txt $(MODEL_DIR)/$(revision)/model_$(corner).txt))
+
+.PHONY: model-check model-check-case
+model-check: $(filter %.txt,$(MODEL_PAIRS))
+	python3 checks/model_compare.py $(MODEL_PAIRS) | tee $(MODEL_DIR)/compare.txt
+
+# bad cases at the slow corner of the base revision: a model whose hold checks read 5 ps better, which must fail
+# at the inputs; a model with the clock port's driving cell counted into every arc, and the model as written,
+# without its margins, which must fail on hold at the outputs
+MODEL_CASES := $(MODEL_DIR)/cases
+MODEL_CASE_FAILS := hold_optimistic:input:tests/cases/model_hold_optimistic.py \
+  driving_cells:output:tests/cases/model_driving_cells.py written:output:$(MODEL_CASES)/written/$(DESIGN)_slow.lib
+
+# the model written as the hand-off's is, from the functional constraints without set_driving_cell, before margins
+$(MODEL_CASES)/written/$(DESIGN)_slow.lib: $(SDC_FUNC) flow/views.tcl FORCE
+	@mkdir -p $(@D)
+	@test -s $(RESULTS)/final.odb || { echo "FAIL models: no $(RESULTS)/final.odb"; exit 1; }
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(@D)/model.sdc
+	VIEW=slow VIEWS_DIR=$(CURDIR)/$(@D) RESULTS_DIR=$(CURDIR)/$(RESULTS) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
+	  SDC_SHIFT=$(CURDIR)/$(SDC_SHIFT) SDC_MODEL=$(CURDIR)/$(@D)/model.sdc \
+	  $(call layout_stage,flow/views.tcl,$(@D)/view_slow.log) > /dev/null || { tail -5 $(@D)/view_slow.log; exit 1; }
+
+$(MODEL_CASES)/%/$(DESIGN)_slow.lib: $(MODEL_LIBS_base)/$(DESIGN)_slow.lib tests/cases/model_%.py FORCE
+	@mkdir -p $(@D)
+	python3 tests/cases/model_$*.py $< $@
+
+$(MODEL_CASES)/%/model_slow.txt: $(MODEL_CASES)/%/$(DESIGN)_slow.lib $(FLAT_DIR)/base/flat_slow_func.txt \
+  $(MODEL_SCRIPTS) $(MODEL_SDC) FORCE
+	$(call model_session,$<,slow,$(FLAT_DIR)/base/flat_slow_func.txt,$@)
+
+model-check-case: $(foreach case,$(MODEL_CASE_FAILS),$(MODEL_CASES)/$(firstword $(subst :, ,$(case)))/model_slow.txt)
+	@misses=0; for case in $(MODEL_CASE_FAILS); do \
+	  IFS=: read -r name side source <<< "$$case"; log=$(MODEL_CASES)/$$name/compare.txt; \
+	  python3 checks/model_compare.py base:slow $(FLAT_DIR)/base/flat_slow_func.txt $(MODEL_CASES)/$$name/model_slow.txt \
+	    > $$log; code=$$?; \
+	  if [ $$code -ne 0 ] && grep -qE "^FAIL base:slow: [a-z]+ $$side hold at .* more optimistic than flat timing" $$log; \
+	  then echo "ok   $$source: $$(grep -m1 -E "^FAIL base:slow: [a-z]+ $$side hold" $$log)"; \
+	  else echo "MISS $$source: the comparison did not fail on hold at the $${side}s"; misses=$$((misses + 1)); fi; \
+	done; test $$misses -eq 0
+
 # rules of the write permission proved on the ECO revision's RTL: the sticky flag of STATUS in the
 # configuration decoder, and the lowest hitting way in the translation cache
 ECO_PROOFS := $(BUILD)/eco_proofs
@@ -789,8 +864,8 @@ ci:
 
 # the hand-off read as the NIC's top reads it, on both revisions, and the ECO's rules proved, each with its bad
 # cases
-HANDOFF_CHECKS := flat-timing flat-timing-case reset-check reset-check-case scan-enable-check scan-enable-check-case \
-  eco-proofs eco-proof-cases
+HANDOFF_CHECKS := flat-timing flat-timing-case reset-check reset-check-case model-check model-check-case \
+  scan-enable-check scan-enable-check-case eco-proofs eco-proof-cases
 
 # the whole sign-off from a clean checkout: the layout to GDS and the hand-off views, every check of the
 # sign-off command, then the project's own scripts; then the same for the ECO revision, built on the base's
