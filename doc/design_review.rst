@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and ha
 plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan
 added cases S1 to S5. Rows A1 to A3 come from changes made during design, reviewed in the same way. Rows B1 to B4
 come from a reading of the frozen base revision's layout and records, rows C1 to C4 from a reading of the
-functional ECO's plan against the requirements, and rows D1 to D8 from a reading of release 1.0 and its hand-off,
+functional ECO's plan against the requirements, rows D1 to D8 from a reading of release 1.0 and its hand-off, and
+rows Q1 to Q6 from a reading of the plan for release 1.2, which reads the hand-off as the NIC's top reads it, all
 made in the same way. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it. A
 row whose run does not exist yet or fails is marked as a miss.
@@ -300,3 +301,61 @@ row whose run does not exist yet or fails is marked as a miss.
        and ready input the registers it steers, its depth and slack, and that no input reaches an output in the
        same cycle.
      - OpenROAD read of release 1.0's hand-off netlist and SPEF (Interface, Valid and ready inputs)
+   * - Q1
+     - Neighbours clocked 350 ps after the spine's common root would carry each copy's own spine delay as skew, and
+       input hold at FF keeps only 9 to 11 ps against a minimum delay of 0, so a spine of a few tens of ps would
+       give false misses. Sizing a boundary path from the neighbour's edge would count the 17 ps between the mean
+       arrival and 350 ps twice.
+     - high
+     - Each copy's neighbours are clocked from its own ``clk`` pin net through kit cells, 350 ps after the pin at SS.
+       The boundary delays are set from the copy's mean arrival, counted from the late arrival at the pin, at the
+       budget for setup and with the shortest wire for hold.
+     - ``make flat-timing`` (runs r23 and r24): every boundary path meets setup and hold at SS, TT and FF in both
+       modes, on both revisions; the worst is output hold, +18.6 ps at FF
+   * - Q2
+     - ``rst_n`` drives the eight valid and ready outputs low through the asynchronous clear of ``u_core_reset``.
+       OpenSTA does not time through clear arcs by default, so no session timed that path and a flat report of it
+       would pass with nothing in it. Setup and hold from a clocked register would misdescribe an asynchronous
+       assertion.
+     - high
+     - The check enables the clear arcs and reports the assertion delay from ``rst_n`` to each of the eight
+       outputs, maximum at SS and minimum at FF, failing on a missing path or a maximum above 943 ps. The release
+       is timed as recovery and removal and as the clocked path. The Interface gives the delays and the release
+       window.
+     - ``make reset-check`` alone and flat on both revisions (worst 734.5 ps at SS), and its bad cases
+   * - Q3
+     - A fixed 1 ps tolerance on the models against flat timing: single setup and hold values could not follow the
+       ``clk`` slew, and a top's derates could apply twice or not at all, so a correct model could read 10 to 17 ps
+       optimistic or 24 ps pessimistic and hide the 25 ps of a model written with the driving cells.
+     - high
+     - The models' content was established first: tables over both slews, derates inside the checks and not in the
+       clock-to-output arcs. One reading rule applies the top's derates to the arcs alone. The 1 ps bound stays;
+       where the written models broke it (early arcs 3.0 ps, reset arcs), ``flow/model_margin.py`` makes them
+       pessimistic by stated amounts.
+     - ``make model-check`` on both revisions at SS, TT and FF (at most 0.61 ps optimistic), and its bad cases
+   * - Q4
+     - The ECO bench passed a planted fault in which a clear of ``PERMISSION_FAULT`` wins over a fault in the same
+       cycle, and no run puts a page in two ways with different permissions. The bench already has twelve runs,
+       may not reach inside the block, and two misses on one page normally take the same way.
+     - high
+     - Both rules are proved on the ECO revision's RTL with SymbiYosys by k-induction, each with a planted fault
+       that fails its proof. The ECO netlist's proved equivalence with the patched RTL carries them to the layout.
+     - ``make eco-proofs`` and ``make eco-proof-cases``, in CI and in ``make signoff``
+   * - Q5
+     - A change of ``scan_en`` timed for setup alone: a change soon after the last shift edge reaches the scan
+       enables before that edge reaches the flops, 180 to 230 ps after the pin at FF and 294 to 375 ps at SS.
+     - medium
+     - Setup and hold are timed at SS and FF with ``scan_en`` free, and the Interface gives the window, from
+       300 ps after an edge of ``clk`` at the pin until 400 ps before the next. Hold binds at SS (260.0 ps).
+     - ``make scan-enable-check`` on both revisions, and its bad case of a change at the edge
+   * - Q6
+     - Hold inside a block has read 4 to 6 ps worse in flat timing than alone, and a flat run that reads a copy
+       without parasitics on some nets, or with its clock left ideal, would pass with wrong figures. Own sessions
+       that read the DEF found 119 nets without parasitics in the synchronizers.
+     - high
+     - The flat run reads the hand-off netlist and SPEF as a top does, joins the top's own nets at the copies' pins,
+       and fails on any driver with a load and no parasitics, on an unpropagated clock, and on an edge at the pin
+       slower than the constraints assume. Every net of both copies is annotated. The 119 nets hold the divider
+       ``/`` in their names; sessions that read the DEF do not match them to the SPEF, while those that read the
+       netlist, as a top does, match them all.
+     - ``make flat-timing`` and its bad cases: hold inside each copy equals the block alone (+8.6 ps at FF)

@@ -11,7 +11,11 @@ testbench's workload run measures 500 descriptors per 1,000 cycles (run r21, as 
 
 For each revision the hand-off is the layout (GDS), an abstract (LEF), timing models at the slow, typical and fast
 corners (Liberty), the routed netlist (Verilog) with its parasitics (SPEF), and the constraints of the modes
-``func`` and ``shift`` (SDC). Release 1.1 is run r22, ``make signoff`` on a clean clone of commit 47c056e with the
+``func`` and ``shift`` (SDC). Release 1.2 is run r24, ``make signoff`` on a clean clone of commit 54d4c25. Its
+layout and views are those of release 1.1 but for the timing models, which carry stated margins (section Timing
+models against flat timing), and it reads the hand-off as the NIC's top would: flat with two copies in a context
+top (section Flat timing in the NIC), the reset assertion (section Resets) and the window of ``scan_en`` (section
+Scan). Release 1.1 is run r22, ``make signoff`` on a clean clone of commit 47c056e with the
 RTL frozen at commit 1688712 as before. Its base revision is the layout that run r18 first built. The tree stage
 orders the scan chains by clock leaf, hold is repaired at the fast corner to 6 ps (10 ps at the SRAM data inputs)
 with the kit's delay cells among the buffers, and every session that repairs or reports timing reads the
@@ -155,7 +159,8 @@ outputs, as in release 1.0. The abstract and the three models read without error
 once more from commit 8f6771c for a comparison. Its layout came out as release 1.0 recorded it (79,698 cells,
 SLVT share 3.2 %, the same reference registers, and the project's clock check with the figures of run r16). The
 abstract of run r21 is the same file as that one, byte for byte, and both SDC files differ from release 1.0's in
-their reference registers only. No figure of the models has been compared with the block's own timing.
+their reference registers only. Release 1.2 compares the models with flat timing and adds margins to them (section
+Timing models against flat timing).
 
 .. list-table:: Delays in the timing models of run r21, at zero input transition and the smallest load, the later of
    rise and fall (ps)
@@ -182,8 +187,8 @@ their reference registers only. No figure of the models has been compared with t
      - 13.1 to 13.3
      - 18.6 to 18.8
 
-The models carry the 5 % derates of the functional constraints, so their early and late figures lie further apart
-than the tree's midway arrivals in section Clocks. The late arc to ``desc_valid`` is 52.6 ps longer at SS than in
+The early and late figures are nominal, one each for the shortest and the longest path (section Timing models
+against flat timing). The late arc to ``desc_valid`` is 52.6 ps longer at SS than in
 release 1.0. It runs from the core reset synchronizer through the reset gating (Interface, section Resets), whose
 buffers came out slower in this layout, and it keeps +143.0 ps against its budget (section Port budgets). Outputs
 that are constant (``db_data[63:17]``, ``m_axi_araddr[5:0]``, ``m_axi_arburst``, ``m_axi_arlen[7:3]``,
@@ -570,6 +575,194 @@ netlist, SPEF and constraints, can rely on those 6 ps inside the block and at it
 clock at the neighbours, its wires and its uncertainty then decide how much of the margin a boundary path keeps,
 so hold across the boundary must be judged in that flat timing and not from the models alone.
 
+Flat timing in the NIC
+----------------------
+
+``make flat-timing`` times both copies of the block flat, as the NIC's top would, with the hand-off netlist of a
+revision linked twice (``u_port0``, ``u_port1``) into a context top and each copy's SPEF read with
+``read_spef -path``. It runs OpenSTA at SS, TT and FF in ``func`` and ``shift`` for both revisions, and beside each
+flat session a session of the block alone under its own constraints. The context is a test input of the project
+(``tests/cases/nic_context.py``, which writes the top's netlist and the parasitics of its own nets), and its
+constraints are the NIC's (``tests/cases/nic_context_func.sdc`` and ``_shift.sdc``): ``clk`` at 943 ps, or 10 ns in
+``shift``, 28 ps and 8 ps of uncertainty, the 5 % derates and the macros' 10 %, and the reset and crossing
+exceptions of the block for each copy.
+
+.. list-table:: The context top
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - How it is built, and why
+   * - clock spine
+     - From the ``clk`` port at the southwest corner, a ``BUFx16f`` every 200 um of M7, and for each copy a drop
+       and a tap buffer that drives the copy's ``clk`` pin 2 um away. The neighbours' chain takes the same net
+       through a small first stage, so that the edge at the pin (9.9 ps at SS, 5.6 ps at FF) is sharper than the
+       ``BUFx4`` driving cell of the block's constraints gives (16.6 ps and 7.8 ps).
+   * - neighbour registers
+     - One ``DFFHQNx1`` for every port bit of each copy, 1,435 on ``clk`` and 2 on ``ref_clk``. They are clocked
+       from the copy's own ``clk`` pin net through eight stages of ``BUFx16f`` on 45 um of M6 (as the block's own
+       trunk) and a tree of three levels, 350.1 ps after the pin at SS (midway between early and late arrival),
+       258.9 ps at TT and 208.1 ps at FF. The chain scales with the corner as the block's tree does not quite:
+       the block's registers sit at 328.1, 246.5 and 201.1 ps. ``ref_clk`` has no insertion cap, so its two
+       neighbours hang on one buffer at its pin net.
+   * - boundary paths
+     - A ``BUFx4`` drives each input pin over 2 um, and a ``BUFx2`` receives each output over 20 um of M4 (4 fF
+       with its pin, the load of the constraints). For setup, that cell is given the delay that puts the input's
+       arrival at the pin the budget after the copy's mean clock arrival (counted from the late arrival at the
+       pin, whose derates the common path gives back), and the output's required time the budget before the
+       next; the 5 % derate on that delay is divided out. For hold, the cell keeps its own delay with the shortest
+       wire. So setup across the boundary is judged against the budgets, and hold at a close neighbour.
+   * - parasitics
+     - Every net of both copies is annotated from the block's SPEF, joined at the copies' pins to the top's own
+       nets. The drivers without parasitics (1,626 flat, 59 in the block alone) all drive nothing: unread port bits
+       (``iommu_rsp_data[63:39]``), outputs of cells left open, and the neighbours' unused outputs.
+
+The run fails where a net with a load lacks parasitics, where a copy's clock is not propagated or its registers'
+mean arrival differs from the block alone by more than 5 ps, where the edge at a copy's pin is slower than the
+constraints assume, where the neighbours at SS lie more than 2 ps from 350 ps, where a report is missing or
+incomplete, where hold inside a copy is negative at SS or FF, and where a boundary path misses setup at SS or hold
+at SS or FF. TT is reported. Its bad cases (``make flat-timing-case``) are a copy's SPEF with three nets of
+``u_core_reset`` removed, clocks left ideal, and a missing report. An input's slack is read at its driver without
+clock reconvergence credit, and the copy's own credit at its spine tap (23.1 ps at SS, 16.7 ps at FF) is added
+back. Read with the credit, OpenSTA gave the driver pin the credit of another path, and up to 52 ps more slack than
+the worst path through it. The figures below are of the base revision in
+``func`` (run r23, on release 1.1's views), and both copies read alike; the ECO revision's differ by at most 1.2 ps
+but for its own setup inside (+38.4 ps at SS), and ``shift`` gives the same hold.
+
+.. list-table:: Flat timing of the two copies against the block alone, runs r23 and r24
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS alone
+     - SS flat
+     - TT alone
+     - TT flat
+     - FF alone
+     - FF flat
+   * - mean clock arrival at the registers, from the pin
+     - 329.8
+     - 328.1
+     - 247.5
+     - 246.5
+     - 201.7
+     - 201.1
+   * - worst hold inside a copy (scan inputs)
+     - +23.5
+     - +23.5
+     - +14.8
+     - +14.8
+     - +8.6
+     - +8.6
+   * - worst setup inside a copy (registers)
+     - +61.3
+     - +61.3
+     - 
+     - 
+     - 
+     - 
+   * - inputs, worst setup (``iommu_req_ready``)
+     - +49.0
+     - +78.1
+     - +159.4
+     - +181.6
+     - +220.4
+     - +237.5
+   * - inputs, worst hold (``scan_in[6]``)
+     - +34.6
+     - +154.9
+     - +17.4
+     - +95.4
+     - +10.0
+     - +63.7
+   * - outputs, worst setup (``m_axi_rready`` at SS, ``iommu_rsp_ready`` else)
+     - +115.7
+     - +89.0
+     - +216.8
+     - +196.7
+     - +267.6
+     - +252.2
+   * - outputs, worst hold (``desc_data`` at SS and TT, ``iommu_req_data[61]`` at FF)
+     - +106.0
+     - +43.4
+     - +70.7
+     - +27.5
+     - +48.8
+     - +19.4
+
+Hold inside each copy is the same flat as alone, to the hundredth of a picosecond, at every corner. The copy's
+launch and capture clocks share the path from the spine through the copy's pin, and the copy's own tree is the
+same netlist and SPEF, so only a slower edge at the pin could move it; the spine's edge is sharper, which takes
+1.7 ps off the mean arrival at SS. A top with a slower edge at the pin must judge its own flat timing, since the
+4 to 6 ps seen on other blocks come from there.
+
+Across the boundary the flat figures differ from the block's own constraints in a known way. The constraints take
+the budgets from the clock arrival at one reference register, late at the capture of an output and late at the
+launch of an input in OpenSTA, about 26 ps after the mean arrival at SS. The context takes them from the mean, as
+the budgets are defined, so inputs read about 29 ps better and outputs about 27 ps worse at SS. Hold is judged
+against real neighbours: inputs keep 63.7 ps or more at FF, since a neighbour launches 7.0 ps after the copy's mean
+arrival and through its own clock-to-output and driver, and outputs keep 19.4 ps, since the neighbour captures
+7.0 ps after the copy's mean arrival and the wire is short. The top can rely on these figures where its neighbours
+are clocked within a few picoseconds of 350 ps after the pin at SS (208 ps at FF) and its wires are no shorter. A
+neighbour clocked later than that must be timed flat, since output hold shrinks by every picosecond of delay.
+
+Timing models against flat timing
+---------------------------------
+
+The timing models hold full tables for setup and hold over the slew of ``clk`` and of the data pin, so they follow
+the edge that a top gives ``clk``. Their setup and hold values already carry the block's 5 % derates, while the
+clock-to-output arcs are nominal: each output has a late arc and an early one (the group with an ``sdf_cond``),
+which OpenSTA keeps side by side. No boundary path passes a macro's own arc. The clock tree path arcs serve latency
+reports only. The reset inputs have setup arcs counted from the clock at the internal registers. A top reads the
+models by one rule, which ``tests/cases/nic_context_model.sdc`` writes out:
+
+- the top's 5 % derates on the models' cell delays, and none on their checks (``set_timing_derate -cell_check 1.0``);
+- ``clk`` propagated to the models' pins, with the edge that the top gives it;
+- the resets under the same bound as flat, 943 ps from the pin with the clock latency ignored.
+
+``make model-check`` times the context top with each corner's model in place of each copy under that rule, with
+the neighbours' delays of the flat session of the same corner, and compares the slack of every boundary bit and
+each reset with flat timing, at SS, TT and FF in ``func`` for both revisions. The models stand for ``func`` only,
+since they are written with ``scan_en`` held low. A model must not read more than 1 ps more optimistic than flat
+timing at any port. As written, the models read up to 3.0 ps too well on output hold (``desc_data[199]`` at SS),
+because their early arcs take the last stage at a lumped load, and their reset arcs about 300 ps too well against
+a bound that ignores the clock latency. ``flow/model_margin.py`` therefore writes two stated margins into the
+hand-off models: every early clock-to-output arc 4 ps earlier, and the maximum tree delay of the reset's clock
+added to each reset arc. A model that carries no margin line fails the comparison.
+
+.. list-table:: Models against flat timing, base revision with margins (ECO revision within 0.05 ps), runs r23 and r24
+   :header-rows: 1
+
+   * - Corner
+     - Most optimistic bit
+     - Most pessimistic input
+     - Most pessimistic output
+     - ``rst_n``, model against flat
+   * - SS
+     - +0.61 ps (``scan_in[6]``, hold)
+     - 5.55 ps (``desc_credit_valid``, hold)
+     - 4.46 ps (``scan_out[10]``, hold)
+     - 596.5 against 648.3 ps
+   * - TT
+     - +0.50 ps (``scan_in[6]``, hold)
+     - 3.58 ps (``desc_ready``, hold)
+     - 4.30 ps (``m_axi_araddr[59]``, hold)
+     - 704.0 against 741.4 ps
+   * - FF
+     - +0.46 ps (``scan_in[2]``, hold)
+     - 2.66 ps (``iommu_rsp_valid``, hold)
+     - 4.08 ps (``desc_data[238]``, hold)
+     - 759.7 against 793.0 ps
+
+Pessimism above 5 ps stands at ``rst_n`` (51.8 ps at SS, 37.3 ps at TT, 33.3 ps at FF), from the tree delay that
+the margin adds, and at two valid inputs at SS, ``desc_credit_valid`` (5.55 ps) and ``iommu_rsp_valid`` (5.16 ps),
+whose cause was not traced; each steers several registers through one table. ``ref_rst_n`` reads 1.0 to 1.8 ps
+pessimistic. The check's bad cases are a model whose hold checks read 5 ps better, a model with the clock port's
+driving cell counted into every arc (25 ps, which ``write_timing_model`` has been seen to count on ASAP7 when the
+constraints keep ``set_driving_cell``; the layout tool's writer gave the same model with and without them, so a
+script stands in for such a model), and the model as written without its margins. Each fails on
+hold. A top that reads the models by the rule above can rely on them to within 1 ps of flat timing at every port;
+it must still time the block flat where its own neighbours' clocks or wires differ from the context's.
+
 Resets
 ------
 
@@ -593,6 +786,25 @@ and releases on the second rising edge of its clock after the pin rises. The log
 synchronously, so the domain's clock must run while its reset is low. A pulse of any length holds the synchronized
 reset over two clock edges at least. The constraints bound the path from each reset pin to its synchronizer at
 943 ps, and run r21 found 311.4 ps at the slow corner for ``rst_n`` (308.6 ps in release 1.0).
+
+The assertion reaches the eight valid and ready outputs through the synchronizer's clear pin, which OpenSTA times
+only with its preset and clear arcs enabled, and which neither the sign-off nor the block's constraints time. ``make
+reset-check`` enables them and measures the delay from ``rst_n`` to each output, alone and flat in the context top
+(section Flat timing in the NIC), at SS, TT and FF on both revisions, and fails if an output has no path through
+the clear arc or its maximum exceeds 943 ps. Its bad cases are the arcs left disabled and a reset buffer slowed by
+1,000 ps. In run r23 the maximum at SS is 725.3 ps alone and 734.5 ps flat (``desc_valid``, 20 um of wire further),
+and the minimum at FF 262.0 ps alone and 274.2 ps flat (``iommu_req_valid``); the ECO revision is within 0.1 ps. The
+Interface (section Resets) gives the figures of each output. With the arcs enabled, the block's own constraints
+would count each output's budget against the 943 ps of the reset ports and miss by up to 186 ps, which is why the
+delay is judged from the pin.
+
+The release is timed in the same sessions as recovery and removal at the clear pins of ``u_core_reset``, with the
+reset exceptions taken out for that report: recovery leaves 931.3 ps at SS and removal misses by 126.8 ps at SS
+(108.3 ps at FF) when ``rst_n`` rises at the edge of ``clk`` at the pin, since the reset's buffer tree reaches the
+clear pins (316 ps at SS) before the clock reaches those flops (355 ps). A top that releases ``rst_n`` on ``clk`` must release it between 126.8 ps after an edge
+and 11.7 ps before the next to have it taken on the second edge; any other release is safe and may be taken one
+edge later. The clocked paths from the synchronizer's second flop to the outputs meet the port budgets alone (setup
++115.7 ps at SS, hold +111.9 ps at FF) and the neighbours flat.
 
 From the cycle in which ``rst_n`` falls until release, the block drives ``m_axi_arvalid``, ``m_axi_rready``,
 ``iommu_req_valid``, ``iommu_rsp_ready``, ``desc_valid``, ``db_valid``, ``cfg_in_ready`` and ``cfg_out_valid`` low and
@@ -664,8 +876,16 @@ In ``shift`` both clocks run at 10 ns, ``scan_en`` is held at 1, and the chain e
 uncertainty and derates are those of ``func``. Run r21 signed off ``shift`` with +654.8 ps of recovery slack at SS
 from ``rst_n``, the worst setup-side figure of the mode, +778.4 ps on the timer's crossing, +6,573.7 ps on the
 worst chain path, and +8.6 ps of hold at FF on a shift path. Release 1.0 gave +657.7 ps of recovery, +770.4 ps of
-setup and +4.3 ps of hold. In ``func``, ``scan_en`` is held at 0. No mode times a change of ``scan_en``, so the
-tester must let it settle between shift and capture.
+setup and +4.3 ps of hold. In ``func``, ``scan_en`` is held at 0.
+
+The change of ``scan_en`` between shift and capture is timed by ``make scan-enable-check`` in sessions that leave
+it free, at SS and FF on both revisions, to every scan enable pin of the flops and every test enable of the clock
+gates. The tester or the top may change it from 300 ps after a rising edge of ``clk`` at the pin until 400 ps
+before the next (Interface, section Scan enable). Hold is worse at SS than at FF here, since the change starts at
+the port and the clock reaches the flops latest at SS: it needs 260.0 ps after the edge at SS and 158.5 ps at FF.
+Setup needs 314.6 ps before the next edge at SS, set by the single flop of chain 16 on ``ref_clk``, which assumes
+that the two clocks' edges coincide at the pins in ``shift``. A change at the edge itself fails the check
+(``tests/cases/scan_enable_at_edge.tcl``).
 
 Power and IR drop
 -----------------
@@ -758,6 +978,13 @@ reference register 3.54 ps from the mean arrival and 62,393 slacks apart), so ma
 lose their clock (an infinite slack with the written constraints), which both revisions show, and run r22 passed
 it on both.
 
+Two rules of the revision cannot be seen at the ports: a fault and a clear of the flag in the same cycle leave it
+set, and a page that hits in two ways takes the lower way's write permission. Both are proved on the patched RTL
+(``make eco-proofs``; Verification, section Proofs of the two rules), and the routed netlist is proved
+equal to that RTL, so the layout keeps them. The flat timing, reset assertion, model comparison and ``scan_en``
+window of release 1.2 ran on this revision as on the base, with figures within 1.2 ps of the base's but for its
+own setup inside the block.
+
 In release 1.0 (runs r14 and r16, ``runs/r14_eco.rst``) the same patch added 24 cells to the layout of run r13,
 its new flops joined chains 6 and 10, and the sign-off gave setup +35.4 ps at SS and hold +4.3 ps at FF.
 
@@ -766,14 +993,17 @@ Open items
 
 - The clock window that the ECO revision keeps is narrow. In run r21 its latest sink is 1.8 ps under 350 ps and
   its earliest port register 3.1 ps over 320 ps (the base's 2.9 and 3.1 ps).
-- The views check compares the models' corners with each other, and no figure of the models has been compared
-  with the block's own timing. The written functional SDC gives 0.35 ps less setup slack at the valid and ready
-  inputs than the project's constraints on the same views (section Port budgets), a difference not traced.
+- The written functional SDC gives 0.35 ps less setup slack at the valid and ready inputs than the project's
+  constraints on the same views (section Port budgets), a difference not traced.
+- The models read 5.55 ps and 5.16 ps pessimistic in hold at ``desc_credit_valid`` and ``iommu_rsp_valid`` at SS,
+  a cause not traced.
 - Hold at FF keeps 8.6 ps in sign-off, 2.6 ps above the limit of 6 ps, and the SRAM inputs' figure rests on
-  typical views. How much of it a boundary path keeps depends on the top's own wires and clock, so hold into and
-  out of the block must be judged by flat timing at the top, with the block's netlist and SPEF, and not from the
-  timing models alone.
+  typical views. The context top holds it flat, but a top whose neighbours are clocked later than 350 ps after the
+  pin at SS, or whose edge at the pin is slower, must judge hold into and out of the block in its own flat timing.
+- The block's constraints take the port budgets from a reference register's late arrival, about 26 ps after the
+  mean at SS, while the flat timing takes them from the mean; inputs read about 29 ps better flat and outputs
+  about 27 ps worse.
 - The macros have typical views only and no layout. LVS traced the GDS's metal to the cells' pins, because the kit
   has no LVS deck. In run r21 the DRC deck ran on 101 of the die's 504 windows and did not judge 55,563 markers in
   16 rules that stock blocks also break (54,341 in release 1.0).
-- No mode times a change of ``scan_en``, and shift is constrained at 10 ns only.
+- Shift is constrained at 10 ns only.

@@ -726,5 +726,64 @@ reset values, the active bitmap is empty, every doorbell count is zero, and a sw
 keep their contents. A word offered in the first cycle after release is accepted as soon as the block raises the
 matching ready.
 
+The eight outputs fall through the asynchronous clear of the synchronizer and the reset gating, without a clock
+edge. The neighbours can rely on the assertion delays below, measured from the fall of ``rst_n`` at the pin to the
+fall of each output at the pin. The release is clean when ``rst_n`` rises from 126.8 ps after a rising edge of
+``clk`` at the pin until 11.7 ps before the next one at SS (from 108.3 ps after the edge at FF, where recovery
+leaves the whole period). A rise within the remaining window is still safe, because the second flop of the
+synchronizer stays low at the edge that meets it, but the release may then come one edge later.
+
+.. list-table:: Assertion delay from ``rst_n`` to the outputs, block alone, both revisions (runs r23 and r24)
+   :header-rows: 1
+
+   * - Output
+     - Maximum at SS (ps)
+     - Minimum at FF (ps)
+   * - ``m_axi_arvalid``, ``m_axi_rready``
+     - 658.6
+     - 282.4
+   * - ``iommu_req_valid``, ``iommu_rsp_ready``
+     - 622.3
+     - 262.0
+   * - ``desc_valid``, ``db_valid``
+     - 725.3
+     - 309.8
+   * - ``cfg_in_ready``, ``cfg_out_valid``
+     - 634.4
+     - 267.6
+
+The figures include the 5 % derates and the driving cell that the constraints give ``rst_n``. Every one lies within
+the 943 ps that the constraints give the reset ports. The paths are timed only with OpenSTA's preset and clear arcs
+enabled (``sta_preset_clear_arcs_enabled``), which the constraints do not assume, so a top that enables them must
+not count the output budgets against these paths.
+
 ``ref_rst_n`` resets only the reference clock domain. While it is asserted no ticks reach the core, so doorbells
 flush on count only. Core registers and counts are kept, and timeouts resume after release.
+
+Scan enable
+-----------
+
+``scan_en`` is 0 in functional operation and 1 while the chains shift, with both clocks at 10 ns. It reaches the
+scan enable of the 17,896 scan flops and the test enable of the 387 clock gates. It may change, in either direction,
+from 300 ps after a rising edge of ``clk`` at its pin until 400 ps before the next one. In ``shift`` the edges of
+``ref_clk`` at its pin must coincide with those of ``clk``.
+
+.. list-table:: Window of ``scan_en``, timed on the hand-off views of both revisions (runs r23 and r24)
+   :header-rows: 1
+
+   * - Bound
+     - Needed at SS
+     - Needed at FF
+     - Set by
+   * - after the edge (hold)
+     - 260.0 ps
+     - 158.5 ps
+     - the clock reaches the flops 294 to 375 ps after the pin at SS and 179 to 231 ps at FF, with the 5 % derates,
+       so a change soon after an edge reaches the scan enables before that edge does
+   * - before the next edge (setup)
+     - 314.6 ps
+     - 202.3 ps
+     - the one flop of chain 16, clocked 23 to 28 ps after the ``ref_clk`` pin at SS; the flops and clock gates on
+       ``clk`` alone need 177 ps
+
+Both bounds include the 8 ps and 28 ps of uncertainty. The window leaves 40 ps of hold and 85 ps of setup at SS.

@@ -308,3 +308,33 @@ r17 on, slack marked "flow" is the flow's own extracted figure and the rest is t
      - 0
      - 74,258
      - 12,358
+   * - r23, the hand-off checks of release 1.2 on release 1.1's views (no layout)
+     - 54d4c25 and earlier
+     - views
+     - +48.9 (flat as alone)
+     - 0
+     - +8.6 (flat as alone)
+     - -
+     - -
+     - 74,236
+     - 12,355
+   * - r24, release 1.2, ``pcg``, SIGNOFF PASS, ``make signoff`` exit 0
+     - 54d4c25, clean clone
+     - GDS
+     - +48.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 74,236
+     - 12,355
+   * - r24, release 1.2, ``pcg_eco``, SIGNOFF PASS
+     - 54d4c25, clean clone
+     - GDS
+     - +38.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 74,258
+     - 12,358

@@ -9,15 +9,21 @@ with twelve SRAM macros. The specification is in `doc/specification.rst`, the po
 
 ![routed layout](runs/pictures/layout_small.png)
 
-Both revisions are **signed off**. Release 1.1 is commit 47c056e: `make signoff` on a clean clone of it built
-the base revision `pcg` and the functional ECO `pcg_eco` to GDS and hand-off views, and gave SIGNOFF PASS for both
-with the project's own scripts passing (run r22, `runs/r21_release.rst`). Its base layout is that of run r18
-(`runs/r18_hold_margin.rst`), rebuilt cell for cell. Run r21, on commit ead6b8e, had given the same files and
-figures, but reported a miss on one bad case of the constraints read-back that the read-back had caught. Release
-1.0 is commit 8f6771c (run r16), and its layout and views were built again from it with the same figures. The base
-RTL is frozen at commit 1688712, and both releases build it.
+Both revisions are **signed off**. Release 1.2 is commit 54d4c25: `make signoff` on a clean clone of it built
+the base revision `pcg` and the functional ECO `pcg_eco` to GDS and hand-off views, gave SIGNOFF PASS for both,
+and passed every project script, among them the checks that read the hand-off as the NIC's top level reads it
+(run r24, `runs/r24_release.rst`). Its layout is that of release 1.1 cell for cell, and only the timing models
+of the hand-off changed, by stated margins. The releases:
 
-| Target | Limit | Release 1.1 (run r22) | Release 1.0 (run r16) | Source |
+| Release | Commit | Run | What it added |
+|---|---|---|---|
+| 1.0 | 8f6771c | r16 | both revisions signed off, hand-off views |
+| 1.1 | 47c056e | r22 | hold goal of 6 ps at FF and cell area cap, chains by clock leaf |
+| 1.2 | 54d4c25 | r24 | flat timing of two copies in a context of the NIC, the models against it, the reset assertion, the window of `scan_en`, and proofs of the ECO's two rules |
+
+The base RTL is frozen at commit 1688712, and all three releases build it.
+
+| Target | Limit | Releases 1.2 (run r24) and 1.1 (run r22) | Release 1.0 (run r16) | Source |
 |---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | +48.9 ps (func) | +37.3 ps | sign-off slack check |
 | Hold at FF with 8 ps uncertainty | slack >= 6 ps (goal) | +8.6 ps (func and shift) | +4.3 ps | sign-off slack check and goals |
@@ -42,7 +48,24 @@ RTL is frozen at commit 1688712, and both releases build it.
 
 The clock figures are the arrivals midway between the early and the late arrival, which is the tree without the
 5% derates (see `doc/clocking.rst`). Figures that rest on the SRAMs' typical-only views are estimates. The hold goal
-leaves the NIC's top level the 4 to 6 ps by which hold inside a block reads worse in flat timing than alone.
+leaves the NIC's top level the 4 to 6 ps by which hold inside a block has read worse in flat timing than alone; in
+the project's own context top it reads the same (below).
+
+### The hand-off as the NIC's top level reads it
+
+Release 1.2 reads both revisions' hand-off views in a context top of the NIC with two copies of the block
+(`doc/integration.rst`, sections Flat timing in the NIC and Timing models against flat timing). None of these is
+judged by the sign-off command; each is a project script with its bad cases, run by `make signoff`.
+
+| Target | Limit | Release 1.2 (run r24) | Source |
+|---|---|---|---|
+| Flat timing of both copies at SS, TT and FF, `func` and `shift` | every net of a copy annotated, clocks propagated through each copy's tree | all annotated; each copy's mean clock arrival within 1.7 ps of the block alone | `make flat-timing` |
+| Hold inside each copy at FF, flat, with the top's 8 ps | at least 0 | +8.6 ps, the same as the block alone | `make flat-timing` |
+| Boundary paths, neighbours 350 ps after each copy's pin at SS | setup at SS, hold at SS and FF met | worst setup +78.0 ps (inputs), +89.0 ps (outputs); worst hold +63.7 ps (inputs), +19.4 ps (outputs) at FF | `make flat-timing` |
+| Reset assertion, `rst_n` to the eight valid and ready outputs | a path through the clear arc, at most 943 ps at SS | 725.3 ps alone, 734.5 ps flat (`desc_valid`); at least 262.0 ps at FF | `make reset-check` |
+| Timing models against flat timing, every port at SS, TT, FF | at most 1 ps more optimistic | at most 0.61 ps, with the models' stated margins | `make model-check` |
+| Change of `scan_en` at SS and FF | the Interface's window met at every scan enable | 300 ps after an edge of `clk` to 400 ps before the next: 40.0 ps of hold and 85.4 ps of setup left | `make scan-enable-check` |
+| The ECO's two rules (clear against fault, lower way decides) | proved | both proved by k-induction, each planted fault fails | `make eco-proofs` |
 
 ### ECO revision
 
@@ -52,7 +75,7 @@ off by `signoff/pcg_eco.toml`, which holds it to the same locked limits, a `[fro
 its own goals. The stage is described in run r14 (`runs/r14_eco.rst`); in release 1.1 the same scripts ran on the
 new base, and the figures below come from run r22.
 
-| Target | Limit | Release 1.1 (run r22) | Release 1.0 (run r16) | Source |
+| Target | Limit | Releases 1.2 (run r24) and 1.1 (run r22) | Release 1.0 (run r16) | Source |
 |---|---|---|---|---|
 | Cells added by the patch | at most 150 | 27 (11 gates, 11 inverters, 2 flops, 2 buffers, 1 hold delay cell); 5 removed | 24 | sign-off goals |
 | Cells moved | at most 300 | 0 | 0 | sign-off goals |
@@ -68,7 +91,26 @@ new base, and the figures below come from run r22.
 
 The ECO revision uses the base's pins, outline, macros and power grid, so it takes the base's place in the NIC.
 
-### Changes from release 1.0
+### Changes in release 1.2
+
+Release 1.2 keeps release 1.1's RTL, layout and constraints, and adds what a top owner asks for before accepting
+the hand-off:
+
+- A context top of the NIC (`tests/cases/nic_context.py`) with both copies flat, a clock spine from the southwest
+  corner and 1,437 neighbour registers per copy, clocked 350 ps after each copy's own `clk` pin at SS. Boundary
+  delays sit at the port budgets for setup and at the shortest wire for hold. It is timed in OpenSTA beside the
+  block alone at three corners in both modes for both revisions.
+- The reset assertion from `rst_n` through the synchronizer's clear arc to the eight valid and ready outputs, and
+  the release as recovery and removal, alone and flat. The README's earlier statement that these paths take the
+  943 ps bound was not backed by any timing: none timed them until now.
+- The timing models compared with flat timing under one reading rule, and two stated margins written into the
+  hand-off models (`flow/model_margin.py`), without which they read up to 3.0 ps too well on output hold.
+- The change of `scan_en` timed at SS and FF, and its window in the Interface document.
+- The ECO's two rules that the ports cannot show proved with SymbiYosys on the patched RTL, in CI as well.
+- The Interface document gives the assertion delays and release window of `rst_n`, and the window of `scan_en`.
+  Design review rows Q1 to Q6 record the cases.
+
+### Changes in release 1.1
 
 Release 1.1 rebuilt the base layout from the same netlist and placement, and the ECO on it with the same scripts:
 
@@ -120,14 +162,18 @@ The block places at about 70,000 cells instead of the first estimate of about 50
     make eco         # the functional ECO on the base's routed database, through its GDS
     make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode, both revisions
     make signoff     # both revisions: the whole sign-off and the project's own scripts, outside CI
+    make flat-timing # after the hand-off: both copies flat in a context of the NIC (also reset-check,
+                     # model-check, scan-enable-check)
+    make eco-proofs  # the ECO's two rules, proved on the patched RTL
     make model       # the protocol models (needs the rumur package), outside CI
 
 `make ci` runs the testbench, its coverage and the mutants under the sign-off command
 (`signoff run signoff/pcg.toml --only lock,design,bench,coverage,mutants`), the flow through global placement with
 its failure conditions, the equivalence proof of that netlist against the RTL, detailed placement, the early
 sign-off on the placed DEF, the floorplan and scan check with its bad cases, the four-state reset simulation and the
-scan shift simulation with its bad case. It took 10.7 minutes on a clean clone of commit be5cc0a, with an empty
-home folder (10.5 minutes on commit ead6b8e beside a release run). Results go to `build/`, which should be a link to a scratch
+scan shift simulation with its bad case, and the proofs of the ECO's two rules with their planted faults. It took
+10.3 minutes on a clean clone of commit 54d4c25 with an empty home folder, beside the release run (10.7
+minutes on commit be5cc0a alone). Results go to `build/`, which should be a link to a scratch
 folder.
 
 `make signoff` rebuilds the base's layout and hand-off views, runs the whole sign-off and then the project's own
@@ -138,7 +184,10 @@ it (the floorplan check also against the base, and the abstracts of both revisio
 stage's timing for negative slack, and prints the ECO's cells added and moved. Both revisions' views are read back
 by the project's views check (LEF, Liberty and netlist pins, arcs and corner order) and the SDC of both modes by
 the constraints read-back, the ECO netlist is proved equal to the patched RTL, and the pictures of both are
-drawn. The integration notes for the NIC's top level are in `doc/integration.rst`.
+drawn. Last, both revisions' hand-offs are read as the NIC's top reads them: flat timing of two copies in the
+context top beside the block alone, the reset assertion, the timing models against flat timing and the window of
+`scan_en`, each with its bad cases, and the ECO's rules are proved. The integration notes for the NIC's top level
+are in `doc/integration.rst`.
 
 The project needs the sign-off command `signoff` installed on the machine; only its verdict SIGNOFF PASS counts as
 signed off. Which tool runs each step, with versions, is in `tools/README.rst`. The ASAP7 platform is read from
@@ -168,28 +217,29 @@ full RTL with one lane, frozen at commit 1688712; the testbench and transaction 
 the RTL and on both netlists; the constraints for both modes; the flow from synthesis to a routed and merged GDS
 with the designed clock tree and scan chains ordered by clock leaf; the ECO revision's RTL and bench patches and
 its stage on the routed base with the patch found by SAT; the hand-off views of both revisions (GDS, LEF, Liberty
-at three corners, netlist, SPEF and SDC for each mode, both SDC files read back) and the integration notes
-(`doc/integration.rst`); coverage and mutants in CI; release 1.0 (run r16); and release 1.1, SIGNOFF PASS on both
-revisions with the goals of 6 ps of hold at FF and the cell area caps met, from one `make signoff` of a clean
-checkout with the project's own floorplan, scan, clock, cell, four-state, scan shift, views, constraints read-back
-and ECO slack checks passing, each with its bad cases, and the ECO netlist proved equal to the patched RTL (run
-r22). The pending list is empty.
+at three corners with stated margins, netlist, SPEF and SDC for each mode, both SDC files read back) and the
+integration notes (`doc/integration.rst`); coverage, mutants and the ECO rule proofs in CI; releases 1.0 (run r16)
+and 1.1 (run r22); and release 1.2, SIGNOFF PASS on both revisions with the goals of 1.1 met, from one `make
+signoff` of a clean checkout with every project script passing, each with its bad cases: floorplan, scan, clock,
+cell, four-state, scan shift, views, constraints read-back, ECO slack, flat timing of two copies in a context of
+the NIC, reset assertion, models against flat timing and the `scan_en` window, the ECO's two rules proved and its
+netlist proved equal to the patched RTL (run r24). The pending list is empty.
 
 Open:
 
-- The ECO bench cannot tell from the ports whether a clear or a fault wins in the same cycle of the permission
-  flag; the planted fault of a winning clear passed (`doc/verification.rst`, ECO revision).
-- No bench run covers a page that hits in two ways with different permissions, which the Interface document
-  settles by the lower way and by a required invalidation after a permission change.
-- No figure of the timing models has been compared with the block's own timing, and no flat timing of the block
-  inside a top has been run. No mode times a change of `scan_en`.
-- `rst_n` reaches the eight valid and ready outputs listed under Resets in the Interface document through their
-  reset gating, in the same cycle. That path takes the maximum delay of 943 ps that the constraints set from the
-  reset ports for the synchronizers, not the output budgets, and no hold check.
+- The models read 5.55 ps and 5.16 ps pessimistic in hold at `desc_credit_valid` and `iommu_rsp_valid` at SS
+  against flat timing, a cause not traced, and 33 to 52 ps pessimistic at `rst_n` by their margin.
+- The flat timing stands for one context of the NIC: neighbours 350 ps after each copy's pin at SS and a spine
+  edge sharper than the constraints assume. A top that differs must time the block flat itself.
+- The release of `rst_n` misses removal when it rises within 126.8 ps after an edge of `clk` at the pin at SS; the
+  synchronizer then releases one edge later, which the Interface document allows for.
+- Own sessions that read the DEF with the SPEF (the clock check) leave 119 nets of the synchronizers without
+  parasitics, since their names hold the divider; sessions that read the netlist, as the flat timing and a top
+  do, annotate them all. No clock net is among them.
 - The mutant check's simulator reads a part-select with a negative offset wrongly. The RTL avoids the construct
   that produced one (`runs/r08_signoff_full.rst`); it is a fault of the check's tools, not of the design.
 - The visit model at 3 queues is cut down (one credit for two of the queues, one queue switched, configuration
   accesses only as pending-bit clears) to finish within five minutes; the specification lists what it leaves out.
 
-The figures come from run r22, release 1.1, made from commit 47c056e on the RTL of commit 1688712, unless the table
-names another run. Runs r18 and r21 made the same layout with the same sign-off figures.
+The figures come from run r24, release 1.2, made from commit 54d4c25 on the RTL of commit 1688712, unless the table
+names another run. Runs r18, r21 and r22 made the same layout with the same sign-off figures.
