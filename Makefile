@@ -576,9 +576,9 @@ FLAT_SCRIPTS := checks/flat_timing.tcl checks/context_read.tcl checks/timing_lib
 
 # one session, one core: $(call flat_session,HANDOFF,SESSION_CORNER_MODE,FIGURES,CONTEXT,SPEF,CONTEXT_SDC)
 flat_session = CHECK_SESSION=$(word 1,$(subst _, ,$(2))) CHECK_CORNER=$(word 2,$(subst _, ,$(2))) \
-  CHECK_MODE=$(word 3,$(subst _, ,$(2))) CHECK_FIGURES=$(CURDIR)/$(3) CHECK_NETLIST=$(CURDIR)/$(1)/$(DESIGN).v \
-  CHECK_SPEF=$(CURDIR)/$(5) CONTEXT_DIR=$(CURDIR)/$(4) \
-  CONTEXT_SDC=$(CURDIR)/$(or $(6),tests/cases/nic_context_$(word 3,$(subst _, ,$(2))).sdc) \
+  CHECK_MODE=$(word 3,$(subst _, ,$(2))) CHECK_FIGURES=$(abspath $(3)) CHECK_NETLIST=$(abspath $(1)/$(DESIGN).v) \
+  CHECK_SPEF=$(abspath $(5)) CONTEXT_DIR=$(abspath $(4)) \
+  CONTEXT_SDC=$(abspath $(or $(6),tests/cases/nic_context_$(word 3,$(subst _, ,$(2))).sdc)) \
   CHECK_SDC=$(CURDIR)/constraints/pcg_$(word 3,$(subst _, ,$(2))).sdc \
   $(STA) -no_init -no_splash -exit checks/flat_timing.tcl < /dev/null > $(3:.txt=.log) 2>&1 && grep -qx end $(3)
 
@@ -607,18 +607,22 @@ flat-timing:
 	$(MAKE) -j 6 $(FLAT_FIGURES)
 	python3 checks/flat_compare.py base $(FLAT_DIR)/base eco $(FLAT_DIR)/eco | tee $(FLAT_DIR)/flat_timing.rpt
 
-# bad cases on the base at the slow corner in func mode: a copy's nets without parasitics, clocks left ideal, and
-# the figures of a session missing
+# bad cases on the base at the slow corner in func mode: a copy's nets without parasitics, clocks left ideal, the
+# figures of a session missing, and path reports of the boundary missing or unparsed
 FLAT_CASES := $(FLAT_DIR)/cases
-flat-timing-case: $(FLAT_DIR)/base/alone_slow_func.txt $(FLAT_DIR)/base/context/nic_context.v
-	@mkdir -p $(FLAT_CASES)/flat_spef_cut $(FLAT_CASES)/flat_clock_ideal $(FLAT_CASES)/flat_figures_missing
+flat-timing-case: $(FLAT_DIR)/base/alone_slow_func.txt $(FLAT_DIR)/base/flat_slow_func.txt $(FLAT_DIR)/base/context/nic_context.v
+	@mkdir -p $(addprefix $(FLAT_CASES)/,flat_spef_cut flat_clock_ideal flat_figures_missing flat_paths_missing flat_paths_unparsed)
 	python3 tests/cases/flat_spef_cut.py $(HANDOFF)/$(DESIGN).spef $(FLAT_CASES)/flat_spef_cut/cut.spef
 	python3 tests/cases/flat_clock_ideal.py tests/cases/nic_context_func.sdc $(FLAT_CASES)/flat_clock_ideal/ideal.sdc
+	python3 tests/cases/flat_paths_missing.py $(FLAT_DIR)/base/flat_slow_func.txt $(FLAT_CASES)/flat_paths_missing/flat_slow_func.txt
+	python3 tests/cases/flat_paths_unparsed.py $(FLAT_DIR)/base/flat_slow_func.txt $(FLAT_CASES)/flat_paths_unparsed/flat_slow_func.txt
 	$(call flat_session,$(HANDOFF),flat_slow_func,$(FLAT_CASES)/flat_spef_cut/flat_slow_func.txt,$(FLAT_DIR)/base/context,$(FLAT_CASES)/flat_spef_cut/cut.spef) & cut=$$!; \
 	$(call flat_session,$(HANDOFF),flat_slow_func,$(FLAT_CASES)/flat_clock_ideal/flat_slow_func.txt,$(FLAT_DIR)/base/context,$(HANDOFF)/$(DESIGN).spef,$(FLAT_CASES)/flat_clock_ideal/ideal.sdc) & ideal=$$!; \
 	wait $$cut; wait $$ideal
 	@misses=0; for case in flat_spef_cut:'unannotated driver u_port.*u_core_reset.* with [0-9]* loads' \
-	  flat_clock_ideal:'clock clk is not propagated' flat_figures_missing:'flat_slow_func.txt: missing'; do \
+	  flat_clock_ideal:'clock clk is not propagated' flat_figures_missing:'flat_slow_func.txt: missing' \
+	  flat_paths_missing:'flat u_port0 desc inputs (setup|hold): no path figure' \
+	  flat_paths_unparsed:'flat_slow_func.txt: unparsed line .path copy \{u_port0\} scan input hold'; do \
 	  name=$${case%%:*}; pattern=$${case#*:}; dir=$(FLAT_CASES)/$$name; \
 	  test $$name = flat_figures_missing || cp $(FLAT_DIR)/base/alone_slow_func.txt $$dir/; \
 	  if ! python3 checks/flat_compare.py --slow-func base $$dir > $$dir/compare.log 2>&1 && grep -qE "^FAIL .*$$pattern" $$dir/compare.log; \
@@ -712,8 +716,8 @@ MODEL_LIBS_base ?= $(HANDOFF)
 MODEL_LIBS_eco ?= $(ECO_HANDOFF)
 
 # one model session: $(call model_session,MODEL,CORNER,FLAT FIGURES,FIGURES)
-model_session = CHECK_CORNER=$(2) CHECK_MODEL=$(CURDIR)/$(1) CHECK_FLAT=$(CURDIR)/$(3) CHECK_FIGURES=$(CURDIR)/$(4) \
-  CONTEXT_DIR=$(CURDIR)/$(dir $(3))context CONTEXT_SDC=$(CURDIR)/$(MODEL_SDC) \
+model_session = CHECK_CORNER=$(2) CHECK_MODEL=$(abspath $(1)) CHECK_FLAT=$(abspath $(3)) CHECK_FIGURES=$(abspath $(4)) \
+  CONTEXT_DIR=$(abspath $(dir $(3))context) CONTEXT_SDC=$(CURDIR)/$(MODEL_SDC) \
   $(STA) -no_init -no_splash -exit checks/model_timing.tcl < /dev/null > $(basename $(4)).log 2>&1 \
   || { tail -5 $(basename $(4)).log; exit 1; }
 
@@ -747,8 +751,8 @@ $(MODEL_CASES)/written/$(DESIGN)_slow.lib: $(SDC_FUNC) flow/views.tcl FORCE
 	@mkdir -p $(@D)
 	@test -s $(RESULTS)/final.odb || { echo "FAIL models: no $(RESULTS)/final.odb"; exit 1; }
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(@D)/model.sdc
-	VIEW=slow VIEWS_DIR=$(CURDIR)/$(@D) RESULTS_DIR=$(CURDIR)/$(RESULTS) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
-	  SDC_SHIFT=$(CURDIR)/$(SDC_SHIFT) SDC_MODEL=$(CURDIR)/$(@D)/model.sdc \
+	VIEW=slow VIEWS_DIR=$(abspath $(@D)) RESULTS_DIR=$(abspath $(RESULTS)) SDC_FUNC=$(CURDIR)/$(SDC_FUNC) \
+	  SDC_SHIFT=$(CURDIR)/$(SDC_SHIFT) SDC_MODEL=$(abspath $(@D)/model.sdc) \
 	  $(call layout_stage,flow/views.tcl,$(@D)/view_slow.log) > /dev/null || { tail -5 $(@D)/view_slow.log; exit 1; }
 
 $(MODEL_CASES)/%/$(DESIGN)_slow.lib: $(MODEL_LIBS_base)/$(DESIGN)_slow.lib tests/cases/model_%.py FORCE
@@ -800,13 +804,13 @@ eco-proof-cases: $(ECO_DIR)/design.json
 # change of scan_en between shift and capture: the documented window timed on the hand-off views of both
 # revisions at both corners, setup and hold at every scan flop and clock gate
 # The views are not rebuilt here, so the hand-off must have been made first.
-SCAN_ENABLE_DIR := $(BUILD)/scan_enable
+SCAN_ENABLE_DIR := $(abspath $(BUILD)/scan_enable)
 SCAN_ENABLE_WINDOW := checks/scan_enable_window.tcl
 SCAN_ENABLE_CASES := $(sort $(wildcard tests/cases/scan_enable_*.tcl))
 
 # one corner of one revision, one thread: $(call scan_enable,HANDOFF,CORNER,OUTPUT,EDIT)
-scan_enable = CHECK_CORNER=$(2) CHECK_NETLIST=$(CURDIR)/$(1)/$(DESIGN).v CHECK_SPEF=$(CURDIR)/$(1)/$(DESIGN).spef \
-  CHECK_SDC=$(CURDIR)/$(SDC_SHIFT) CHECK_WINDOW=$(CURDIR)/$(SCAN_ENABLE_WINDOW) CHECK_REPORT=$(CURDIR)/$(3).rpt \
+scan_enable = CHECK_CORNER=$(2) CHECK_NETLIST=$(abspath $(1)/$(DESIGN).v) CHECK_SPEF=$(abspath $(1)/$(DESIGN).spef) \
+  CHECK_SDC=$(CURDIR)/$(SDC_SHIFT) CHECK_WINDOW=$(CURDIR)/$(SCAN_ENABLE_WINDOW) CHECK_REPORT=$(3).rpt \
   $(if $(4),CHECK_EDIT=$(CURDIR)/$(4)) \
   $(OPENROAD) -no_init -no_splash -threads 1 -exit checks/scan_enable_check.tcl < /dev/null > $(3).log 2>&1
 
@@ -834,20 +838,27 @@ scan-enable-check:
 	fi; \
 	exit $$status
 
-# each bad case must make the check fail on the base revision at the fast corner
+# each bad case must make the check fail on the base revision at the fast corner, with its own FAIL line
+scan_enable_case_scan_enable_at_edge := hold at fast: .* slack -[0-9.]+ ps at .* \(clk\)
+scan_enable_case_scan_enable_ref_clk_short := setup at fast: flop SE slack -[0-9.]+ ps at u_batch_timer\.toggle.* \(ref_clk\)
+
+# $(call scan_enable_case,CASE)
+scan_enable_case = name=$(SCAN_ENABLE_DIR)/$(basename $(notdir $(1))); pattern='$(scan_enable_case_$(basename $(notdir $(1))))'; \
+  $(call scan_enable,$(HANDOFF),fast,$$name,$(1)); code=$$?; \
+  if [ $$code -ne 0 ] && [ -n "$$pattern" ] && grep -qE "^FAIL $$pattern" $$name.log && ! grep -q '^Error' $$name.log; \
+  then echo "ok   $(1): $$(grep -m1 -E "^FAIL $$pattern" $$name.log)"; \
+  else echo "MISS $(1): the check did not report the fault"; misses=$$((misses + 1)); fi
+
 scan-enable-check-case:
 	@mkdir -p $(SCAN_ENABLE_DIR)
 	@test -n "$(SCAN_ENABLE_CASES)" || { echo "MISS tests/cases/scan_enable_*.tcl: no bad case"; exit 1; }
-	@misses=0; for case in $(SCAN_ENABLE_CASES); do \
-	  name=$(SCAN_ENABLE_DIR)/$$(basename $$case .tcl); \
-	  $(call scan_enable,$(HANDOFF),fast,$$name,$$case); code=$$?; \
-	  if [ $$code -ne 0 ] && grep -qE '^FAIL (setup|hold) at fast: .* slack -' $$name.log && ! grep -q '^Error' $$name.log; \
-	  then echo "ok   $$case: $$(grep -m1 '^FAIL' $$name.log)"; \
-	  else echo "MISS $$case: the check did not report the fault"; misses=$$((misses + 1)); fi; \
-	done; test $$misses -eq 0
+	@misses=0; \
+	$(foreach case,$(SCAN_ENABLE_CASES),$(call scan_enable_case,$(case)); ) \
+	test $$misses -eq 0
 
 # continuous integration: bench, coverage and mutants, flow through global placement with its failure conditions,
-# equivalence, placement, early sign-off, the floorplan check with its bad cases, and the proofs of the ECO's rules
+# equivalence, placement, early sign-off, the floorplan check and the spare report with their bad cases, and the
+# proofs of the ECO's rules
 CI_FUNCTION := lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/pcg.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(SIGNOFF_OUT)/ci

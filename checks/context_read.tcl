@@ -103,9 +103,10 @@ proc boundary_bits {session} {
   return $bits
 }
 
-# Setup and hold slack of the boundary paths: through each input pin, and into each output pin. Each bit's are
-# written, then the worst of each interface. Inputs that the block does not read, and outputs tied to a constant,
-# have no path and are counted apart; a model has no arc for them.
+# Setup and hold slack of the boundary paths as read at the pins: through each input pin, and into each output
+# pin. Each bit's are written, then the worst of each interface, and each bit's are returned with the credit
+# added, keyed by copy and pin. Inputs that the block does not read, and outputs tied to a constant, have no path
+# and are counted apart; a model has no arc for them.
 # In the context top a pin's slack on an input path reads up to 52 ps better than the worst path through it, since
 # OpenSTA gives the pin the reconvergence credit of another path. Every boundary path of a copy parts from its
 # capture clock at the copy's tap of the spine, so inputs are read without the credit, and the tap's own spread
@@ -113,6 +114,7 @@ proc boundary_bits {session} {
 # is the path's own.
 proc boundary_slacks {session boundary out} {
   set worst [dict create]
+  set figures [dict create]
   set counts [dict create unread 0 constant 0 without_arcs 0]
   set credits [dict create]
   if {$session ne "alone"} {
@@ -149,12 +151,11 @@ proc boundary_slacks {session boundary out} {
       }
     }
     set slacks {}
+    set credit [expr {$crpr_off ? [dict get $credits $copy $clock] : 0}]
     foreach {side property} {setup slack_max hold slack_min} {
       set slack [tcl::mathfunc::min {*}[lmap object $objects {get_property $object $property}]]
       if {$slack ne "INF" && $slack ne "-INF" && abs($slack) < 1e6} {
-        if {$crpr_off} {
-          set slack [expr {$slack + [dict get $credits $copy $clock]}]
-        }
+        set slack [expr {$slack + $credit}]
         lappend slacks $slack
         set key "{$copy} $interface $direction $side"
         if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
@@ -164,6 +165,7 @@ proc boundary_slacks {session boundary out} {
     }
     if {[llength $slacks] == 2} {
       puts $out [format "bit {%s} {%s} %s %s setup %.3f hold %.3f" $copy $pin $direction $interface {*}$slacks]
+      dict set figures [list $copy $pin] [list {*}$slacks $credit]
       continue
     }
     puts $out "bit {$copy} {$pin} $direction $interface none"
@@ -184,7 +186,8 @@ proc boundary_slacks {session boundary out} {
     sta::set_crpr_enabled 1
   }
   dict for {key value} $worst {
-    puts $out [format "boundary copy %s slack %.2f pin {%s}" $key {*}$value]
+    puts $out [format "boundary_pin copy %s slack %.3f pin {%s}" $key {*}$value]
   }
   puts $out "boundary_no_path [join $counts]"
+  return $figures
 }

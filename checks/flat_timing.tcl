@@ -271,8 +271,75 @@ if {$session eq "flat" && $mode eq "func"} {
   }
 }
 
-# boundary paths by interface, and of each bit
-boundary_slacks $session $boundary $out
+# boundary paths by interface, and of each bit, as read at the pins
+set pin_figures [boundary_slacks $session $boundary $out]
+
+# The boundary figures come from path reports, with the reconvergence pessimism of each path removed. Each query
+# takes the worst path of the bits not yet listed, so every rank is the worst path of its own bit, and the pin
+# figure of that bit is written beside it.
+sta::set_crpr_enabled 1
+sta::set_report_path_format full_clock_expanded
+sta::set_report_path_digits 3
+puts $out "path_crpr enabled [sta::crpr_enabled] mode [sta::crpr_mode]"
+set path_count 3
+set groups [dict create]
+set bit_of [dict create]
+foreach bit $boundary {
+  lassign $bit copy pin direction interface clock cell register
+  if {![dict exists $pin_figures [list $copy $pin]]} {
+    continue
+  }
+  if {$session eq "alone"} {
+    set object [get_ports $pin]
+    set name $pin
+  } else {
+    set object [get_pins $register/[expr {$direction eq "input" ? "CLK" : "D"}]]
+    set name $register
+  }
+  dict set bit_of $name $pin
+  dict lappend groups [list $copy $interface $direction] [list $object $name]
+}
+set report [open [file rootname $figures_file]_paths.rpt w]
+dict for {group members} $groups {
+  lassign $group copy interface direction
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  foreach {side delay} {setup max hold min} {
+    set left $members
+    for {set rank 1} {$rank <= $path_count && [llength $left]} {incr rank} {
+      set path [lindex [find_timing_paths $option [lmap member $left {lindex $member 0}] -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+      if {$path eq ""} {
+        puts $out "fault no $side path report of the [prefix $copy]$interface ${direction}s at rank $rank"
+        break
+      }
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      set through [expr {$direction eq "input" ? $start : $end}]
+      set name [get_full_name [expr {[get_property $through is_port] ? $through : [get_cells -of_objects $through]}]]
+      if {![dict exists $bit_of $name]} {
+        puts $out "fault $side path report of the [prefix $copy]$interface ${direction}s through [get_full_name $through], no boundary bit"
+        break
+      }
+      set pin [dict get $bit_of $name]
+
+      # OpenSTA prints no reconvergence line where the credit is 0
+      sta::redirect_string_begin
+      sta::report_path_end $path
+      set text [sta::redirect_string_end]
+      set crpr 0
+      regexp {(-?\d+\.\d+)\s+-?\d+\.\d+\s+clock reconvergence pessimism} $text -> crpr
+      lassign [dict get $pin_figures [list $copy $pin]] setup_figure hold_figure credit
+      puts $out [format "path copy {%s} %s %s %s rank %d slack %.3f pin_slack %.3f credit %.3f crpr %.3f bit {%s} startpoint {%s} endpoint {%s}" \
+        $copy $interface $direction $side $rank [get_property $path slack] [expr {$side eq "setup" ? $setup_figure : $hold_figure}] \
+        $credit [expr {abs($crpr)}] $pin [get_full_name $start] [get_full_name $end]]
+      if {$rank == 1} {
+        puts $report "worst $side path of the [prefix $copy]$interface ${direction}s, through $pin\n$text"
+      }
+      set left [lsearch -all -inline -not -exact -index 1 $left $name]
+    }
+  }
+}
+close $report
 
 # clock arrival at the port registers: those that an input reaches first and those that drive an output
 foreach copy $copies {

@@ -14,8 +14,8 @@ SESSION = re.compile(r"^session (flat|model) corner (\w+) mode (\w+) (.*)$")
 BIT = re.compile(r"^bit \{(\S*)\} \{(\S+)\} (input|output) (\w+) (?:setup (-?[\d.]+) hold (-?[\d.]+)|none)$")
 RESET = re.compile(r"^reset copy \{(\S+)\} (\w+) setup (-?[\d.]+)$")
 KNOWN = {"annotation", "clock", "clock_pin", "clock_registers", "clock_macros", "boundary_bits",
-         "clock_neighbours", "budget_error", "class", "class_threshold", "boundary", "boundary_no_path",
-         "clock_port_registers", "neighbour_delay", "neighbour_delays", "reconvergence_credit"}
+         "clock_neighbours", "budget_error", "class", "class_threshold", "boundary_pin", "boundary_no_path",
+         "clock_port_registers", "neighbour_delay", "neighbour_delays", "reconvergence_credit", "path_crpr", "path"}
 
 
 def read_figures(path, session, failures):
@@ -66,8 +66,12 @@ def model_margin(path):
 
 
 def cause(direction, side, margin):
+    if direction == "input" and side == "hold":
+        return ("as traced at desc_credit_valid and iommu_rsp_valid, the model's hold table stands a constant above the "
+                "block's own worst path at every slew, while the arrivals at the pins, the library hold and the "
+                "reconvergence credit agree with flat timing")
     if direction == "input":
-        return "not traced; the pin's one table against the worst flat path through it, at valid and ready inputs that steer several registers"
+        return "not traced"
     load = "the model's arcs read at the lumped load of its pin and the top's net"
     if side == "hold" and margin:
         return "%s, and %s" % (margin, load)

@@ -21,8 +21,8 @@ set work_dir [file rootname $report]
 file delete $report
 file mkdir $work_dir
 puts "corner $corner, netlist $::env(CHECK_NETLIST), parasitics $::env(CHECK_SPEF)"
-puts "window: scan_en changes from $scan_enable_after ps after a rising edge of clk until $scan_enable_before ps before\
-  the next"
+puts "window: scan_en changes from $scan_enable_after ps after a rising edge of clk or ref_clk at its pin until\
+  $scan_enable_before ps before the next edge of the same clock"
 
 # the hand-off views
 read_lef $::env(TECH_LEF)
@@ -59,17 +59,17 @@ foreach clock [all_clocks] {
   }
 }
 
-# scan_en against the rising edge of clk at its pin
-# The shift constraints give ref_clk the edges of clk, so the ref_clk flop is timed against the same change.
-set period [get_property [get_clocks clk] period]
-if {![string is double -strict $scan_enable_after] || ![string is double -strict $scan_enable_before]
-    || $scan_enable_after < 0 || $scan_enable_before < 0 || $scan_enable_after + $scan_enable_before >= $period} {
-  puts "FAIL window: $scan_enable_after ps after and $scan_enable_before ps before the edges leave no time in a\
-    $period ps period"
-  exit 1
+# the window against each clock's period
+set clocks {clk ref_clk}
+foreach clock $clocks {
+  set period [get_property [get_clocks $clock] period]
+  if {![string is double -strict $scan_enable_after] || ![string is double -strict $scan_enable_before]
+      || $scan_enable_after < 0 || $scan_enable_before < 0 || $scan_enable_after + $scan_enable_before >= $period} {
+    puts "FAIL window: $scan_enable_after ps after and $scan_enable_before ps before the edges leave no time in the\
+      $period ps period of $clock"
+    exit 1
+  }
 }
-set_input_delay -clock clk -max [expr {$period - $scan_enable_before}] [get_ports scan_en]
-set_input_delay -clock clk -min $scan_enable_after [get_ports scan_en]
 
 # scan flops and clock gates in the netlist
 set file [open $::env(CHECK_NETLIST)]
@@ -86,11 +86,19 @@ set classes [dict create \
   "clock gate SE" [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == SE"]]
 set all_pins [concat {*}[dict values $classes]]
 set clock_of [dict create]
-foreach pin $all_pins {
-  set cell [get_cells -of_objects $pin]
-  set clocks [get_property [get_pins -of_objects $cell -filter "name == CLK"] clocks]
-  set names [lsort [lmap clock $clocks { get_name $clock }]]
-  dict set clock_of [get_full_name $cell] [expr {[llength $names] ? [join $names +] : "no clock"}]
+set pins_of [dict create]
+dict for {class pins} $classes {
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    set names [lsort [lmap clock [get_property [get_pins -of_objects $cell -filter "name == CLK"] clocks] { get_name $clock }]]
+    set clock [expr {[llength $names] ? [join $names +] : "no clock"}]
+    dict set clock_of [get_full_name $cell] $clock
+    if {$clock in $clocks} {
+      dict lappend pins_of [list $class $clock] $pin
+    } else {
+      fail "$corner: $class pin [get_full_name $pin] is clocked by $clock, not by one of $clocks"
+    }
+  }
 }
 
 set sources [lsort -unique [lmap pin [get_fanin -to $all_pins -startpoints_only -flat] { get_full_name $pin }]]
@@ -98,56 +106,66 @@ if {$sources ne "scan_en"} {
   fail "$corner: the scan enable pins are reached from [join $sources {, }], not from scan_en alone"
 }
 
-# slack at every scan enable pin
-# Both checks are judged at both corners. The change is launched at the port, so hold is worst at SS, where the
-# clock reaches the flops latest.
+# slack at every scan enable pin, against the edges of its own clock at that clock's pin
+# The change is timed once from each clock, with only that clock's flops and gates read, so the window holds
+# whatever the relation of clk and ref_clk in shift. Both checks are judged at both corners. The change is
+# launched at the port, so hold is worst at SS, where the clock reaches the flops latest.
 set lines {}
 set needed {}
-set worst_paths {}
-foreach side {max min} {
-  set check [dict get {max setup min hold} $side]
-  set edge [dict get [list max [list $scan_enable_before before] min [list $scan_enable_after after]] $side]
-  dict for {class pins} $classes {
-    set groups [dict create]
-    set untimed {}
-    foreach pin $pins {
-      set slack [get_property $pin slack_$side]
-      if {![string is double -strict $slack] || abs($slack) > 1e9} {
-        lappend untimed [get_full_name $pin]
+set timed [dict create]
+set untimed [dict create]
+foreach clock $clocks {
+  # without -add_delay these replace the delays of the clock before
+  set period [get_property [get_clocks $clock] period]
+  set_input_delay -clock $clock -max [expr {$period - $scan_enable_before}] [get_ports scan_en]
+  set_input_delay -clock $clock -min $scan_enable_after [get_ports scan_en]
+  foreach side {max min} {
+    set check [dict get {max setup min hold} $side]
+    set edge [dict get [list max [list $scan_enable_before before] min [list $scan_enable_after after]] $side]
+    foreach class [dict keys $classes] {
+      if {![dict exists $pins_of [list $class $clock]]} {
         continue
       }
-      set clock [dict get $clock_of [get_full_name [get_cells -of_objects $pin]]]
-      dict update groups $clock group {
-        dict incr group count
-        if {![dict exists $group slack] || $slack < [dict get $group slack]} {
-          dict set group slack $slack
-          dict set group pin $pin
+      set pins [dict get $pins_of [list $class $clock]]
+      set worst {}
+      foreach pin $pins {
+        set slack [get_property $pin slack_$side]
+        if {![string is double -strict $slack] || abs($slack) > 1e9} {
+          dict lappend untimed [list $check $class] [get_full_name $pin]
+          continue
+        }
+        dict incr timed [list $check $class]
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+          set worst [list $slack $pin]
         }
       }
-    }
-
-    set timed [expr {[llength $pins] - [llength $untimed]}]
-    set expected [dict get $netlist_cells $class]
-    lappend lines [format "%-5s at %s: %-13s %5d pins timed of %5d, %5d cells in the netlist" \
-      $check $corner $class $timed [llength $pins] $expected]
-    if {[llength $untimed]} {
-      fail "$check at $corner: [llength $untimed] $class pins untimed, such as [lrange $untimed 0 2]"
-    }
-    if {$timed != $expected || !$timed} {
-      fail "$check at $corner: $timed $class pins timed, the netlist has $expected cells"
-    }
-
-    dict for {clock group} $groups {
-      set slack [dict get $group slack]
-      set pin [get_full_name [dict get $group pin]]
-      lappend worst_paths $side [dict get $group pin]
-      lappend lines [format "%-5s at %s: %-13s %-7s %5d pins, worst slack %+8.2f ps at %s" \
-        $check $corner $class $clock [dict get $group count] $slack $pin]
-      if {$slack < 0} {
-        fail [format "%s at %s: %s slack %.2f ps at %s (%s) with scan_en changing %s ps %s the edge" \
-          $check $corner $class $slack $pin $clock {*}$edge]
+      if {![llength $worst]} {
+        continue
       }
-      dict lappend needed $side [expr {[lindex $edge 0] - $slack}]
+      lassign $worst slack pin
+      lappend lines [format "%-5s at %s: %-13s %-7s %5d pins, worst slack %+8.2f ps at %s" \
+        $check $corner $class $clock [llength $pins] $slack [get_full_name $pin]]
+      if {$slack < 0} {
+        fail [format "%s at %s: %s slack %.2f ps at %s (%s) with scan_en changing %s ps %s the edge of %s" \
+          $check $corner $class $slack [get_full_name $pin] $clock {*}$edge $clock]
+      }
+      dict lappend needed [list $side $clock] [expr {[lindex $edge 0] - $slack}]
+      report_checks -to $pin -path_delay $side -format full_clock_expanded -fields {fanout cap slew} -digits 2 >> $report
+    }
+  }
+}
+dict for {class pins} $classes {
+  set expected [dict get $netlist_cells $class]
+  foreach check {setup hold} {
+    set count [expr {[dict exists $timed [list $check $class]] ? [dict get $timed [list $check $class]] : 0}]
+    lappend lines [format "%-5s at %s: %-13s %5d pins timed of %5d, %5d cells in the netlist" \
+      $check $corner $class $count [llength $pins] $expected]
+    if {[dict exists $untimed [list $check $class]]} {
+      set names [dict get $untimed [list $check $class]]
+      fail "$check at $corner: [llength $names] $class pins untimed, such as [lrange $names 0 2]"
+    }
+    if {$count != $expected || !$count} {
+      fail "$check at $corner: $count $class pins timed, the netlist has $expected cells"
     }
   }
 }
@@ -177,16 +195,15 @@ dict for {class pins} $classes {
 }
 
 # the reports
-if {[dict exists $needed min]} {
-  lappend lines [format "hold  at %s: scan_en may change from %.2f ps after the edge, the window from %s ps" \
-    $corner [tcl::mathfunc::max {*}[dict get $needed min]] $scan_enable_after]
-}
-if {[dict exists $needed max]} {
-  lappend lines [format "setup at %s: scan_en may change until %.2f ps before the next edge, the window until %s ps" \
-    $corner [tcl::mathfunc::max {*}[dict get $needed max]] $scan_enable_before]
-}
-foreach {side pin} $worst_paths {
-  report_checks -to $pin -path_delay $side -format full_clock_expanded -fields {fanout cap slew} -digits 2 >> $report
+foreach clock $clocks {
+  if {[dict exists $needed [list min $clock]]} {
+    lappend lines [format "hold  at %s: scan_en may change from %.2f ps after the edge of %s, the window from %s ps" \
+      $corner [tcl::mathfunc::max {*}[dict get $needed [list min $clock]]] $clock $scan_enable_after]
+  }
+  if {[dict exists $needed [list max $clock]]} {
+    lappend lines [format "setup at %s: scan_en may change until %.2f ps before the next edge of %s, the window until %s ps" \
+      $corner [tcl::mathfunc::max {*}[dict get $needed [list max $clock]]] $clock $scan_enable_before]
+  }
 }
 set file [open $report a]
 foreach line [concat $arrivals $lines] {

@@ -617,17 +617,30 @@ exceptions of the block for each copy.
        nets. The drivers without parasitics (1,626 flat, 59 in the block alone) all drive nothing: unread port bits
        (``iommu_rsp_data[63:39]``), outputs of cells left open, and the neighbours' unused outputs.
 
+The boundary figures come from path reports, in which OpenSTA removes the clock reconvergence pessimism of each
+path. For each copy, interface, direction and check, the session asks for the worst path from the neighbour
+registers of the inputs (the input ports in the block alone) or into those of the outputs, then for the worst of the
+bits not yet listed, until three bits are listed. Each listed path is therefore the worst through its own bit, and
+the worst of each group is written out in full beside the figures (``flat_slow_func_paths.rpt`` and so on). Next to
+each path the session writes the bit's slack as read at its pins: at an input's driver with the reconvergence credit
+off and the copy's own credit at its spine tap added back (23.1 ps for ``u_port0`` and 40.1 ps for ``u_port1`` at
+SS, 16.7 and 30.0 ps at FF), and at an output's neighbour register. Read with the credit on, OpenSTA gave the driver
+pin the credit of another path, and up to 52 ps more slack than the worst path through it.
+``checks/flat_compare.py`` lists every path whose pin figure lies more than 0.5 ps from it, with the cause. On
+release 1.2's views the 2,448 paths of the reports (both revisions, three corners, both modes, 204 paths each)
+agree with their pin figures within 0.003 ps, so the comparison lists none.
+
 The run fails where a net with a load lacks parasitics, where a copy's clock is not propagated or its registers'
 mean arrival differs from the block alone by more than 5 ps, where the edge at a copy's pin is slower than the
 constraints assume, where the neighbours at SS lie more than 2 ps from 350 ps, where a report is missing or
-incomplete, where hold inside a copy is negative at SS or FF, and where a boundary path misses setup at SS or hold
-at SS or FF. TT is reported. Its bad cases (``make flat-timing-case``) are a copy's SPEF with three nets of
-``u_core_reset`` removed, clocks left ideal, and a missing report. An input's slack is read at its driver without
-clock reconvergence credit, and the copy's own credit at its spine tap (23.1 ps at SS, 16.7 ps at FF) is added
-back. Read with the credit, OpenSTA gave the driver pin the credit of another path, and up to 52 ps more slack than
-the worst path through it. The figures below are of the base revision in
-``func`` (run r23, on release 1.1's views), and both copies read alike; the ECO revision's differ by at most 1.2 ps
-but for its own setup inside (+38.4 ps at SS), and ``shift`` gives the same hold.
+incomplete, where a group read at the pins has no path report or its ranks are incomplete, where a line does not
+parse, where hold inside a copy is negative at SS or FF, and where a boundary path misses setup at SS or hold at SS
+or FF. TT is reported. Its bad cases (``make flat-timing-case``) are a copy's SPEF with three nets of
+``u_core_reset`` removed, clocks left ideal, a missing report, the path reports of a copy's ``desc`` inputs removed,
+and a path line without its pin figure. The figures below are of the base revision in ``func`` (run r23, on
+release 1.1's views), and both copies read alike; the ECO revision's differ by at most 1.2 ps but for its own setup
+inside (+38.4 ps at SS), and ``shift`` gives the same hold. The path reports on release 1.2's views give the same
+boundary figures to 0.1 ps.
 
 .. list-table:: Flat timing of the two copies against the block alone, runs r23 and r24
    :header-rows: 1
@@ -754,13 +767,17 @@ added to each reset arc. A model that carries no margin line fails the compariso
      - 759.7 against 793.0 ps
 
 Pessimism above 5 ps stands at ``rst_n`` (51.8 ps at SS, 37.3 ps at TT, 33.3 ps at FF), from the tree delay that
-the margin adds, and at two valid inputs at SS, ``desc_credit_valid`` (5.55 ps) and ``iommu_rsp_valid`` (5.16 ps),
-whose cause was not traced; each steers several registers through one table. ``ref_rst_n`` reads 1.0 to 1.8 ps
-pessimistic. The check's bad cases are a model whose hold checks read 5 ps better, a model with the clock port's
-driving cell counted into every arc (25 ps, which ``write_timing_model`` has been seen to count on ASAP7 when the
-constraints keep ``set_driving_cell``; the layout tool's writer gave the same model with and without them, so a
-script stands in for such a model), and the model as written without its margins. Each fails on
-hold. A top that reads the models by the rule above can rely on them to within 1 ps of flat timing at every port;
+the margin adds, and at two valid inputs at SS, ``desc_credit_valid`` (5.55 ps) and ``iommu_rsp_valid`` (5.16 ps).
+Their hold tables stand a constant 5.8 and 5.1 ps (falling data, 6.1 and 4.9 ps rising) above the worst path that
+OpenSTA times on the block alone with the same netlist, parasitics, derates and edges, at every pair of clock and
+data edges compared (0 and 0, 5 and 20, 80 and 80 ps). The clock and data arrivals at the copy's pins, the capture
+register's library hold time and the reconvergence credit at the spine tap agree with flat timing within 0.25 ps,
+so the constant comes with the tables as the layout tool writes them, and the pessimism stays listed.
+``ref_rst_n`` reads 1.0 to 1.8 ps pessimistic. The check's bad cases are a model whose hold checks read 5 ps better,
+a model with the clock port's driving cell counted into every arc (25 ps, which ``write_timing_model`` has been seen
+to count on ASAP7 when the constraints keep ``set_driving_cell``; the layout tool's writer gave the same model with
+and without them, so a script stands in for such a model), and the model as written without its margins. Each fails
+on hold. A top that reads the models by the rule above can rely on them to within 1 ps of flat timing at every port;
 it must still time the block flat where its own neighbours' clocks or wires differ from the context's.
 
 Resets

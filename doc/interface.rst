@@ -765,25 +765,41 @@ Scan enable
 
 ``scan_en`` is 0 in functional operation and 1 while the chains shift, with both clocks at 10 ns. It reaches the
 scan enable of the 17,896 scan flops and the test enable of the 387 clock gates. It may change, in either direction,
-from 300 ps after a rising edge of ``clk`` at its pin until 400 ps before the next one. In ``shift`` the edges of
-``ref_clk`` at its pin must coincide with those of ``clk``.
+from 300 ps after a rising edge of ``clk`` at its pin until 400 ps before the next one, and likewise against the
+rising edges of ``ref_clk`` at its own pin. Where the tester gives both clocks the same edges in shift, the two
+windows are one.
 
-.. list-table:: Window of ``scan_en``, timed on the hand-off views of both revisions (runs r23 and r24)
+.. list-table:: Window of ``scan_en``, timed on release 1.2's hand-off views of both revisions
    :header-rows: 1
 
    * - Bound
+     - Clock
      - Needed at SS
      - Needed at FF
      - Set by
    * - after the edge (hold)
+     - ``clk``
      - 260.0 ps
      - 158.5 ps
      - the clock reaches the flops 294 to 375 ps after the pin at SS and 179 to 231 ps at FF, with the 5 % derates,
        so a change soon after an edge reaches the scan enables before that edge does
+   * - after the edge (hold)
+     - ``ref_clk``
+     - -149.7 ps
+     - -95.2 ps
+     - the one flop of chain 16, clocked 23 to 28 ps after the ``ref_clk`` pin at SS and long before a change of
+       ``scan_en`` reaches it, so the change may even start up to 149.7 ps ahead of the edge
    * - before the next edge (setup)
+     - ``clk``
+     - 176.8 ps
+     - 101.0 ps
+     - the flops and clock gates on ``clk``
+   * - before the next edge (setup)
+     - ``ref_clk``
      - 314.6 ps
      - 202.3 ps
-     - the one flop of chain 16, clocked 23 to 28 ps after the ``ref_clk`` pin at SS; the flops and clock gates on
-       ``clk`` alone need 177 ps
+     - the one flop of chain 16, whose clock arrives soon after its pin
 
-Both bounds include the 8 ps and 28 ps of uncertainty. The window leaves 40 ps of hold and 85 ps of setup at SS.
+Both bounds include the 8 ps and 28 ps of uncertainty. Each flop and clock gate is timed against the edges of its
+own clock at that clock's pin, so the window holds whatever the phase of ``ref_clk`` against ``clk``. It leaves 40 ps
+of hold against ``clk`` and 85 ps of setup against ``ref_clk`` at SS.
