@@ -35,11 +35,21 @@ done
 "$SYNTH_TOOL" ref --top "$top" "${lib_args[@]}" "${param_args[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 
-# the netlist without its scan outputs, which become plain wires
-python3 - "$netlist" "$work/in/net.v" <<'PY'
+# the netlist without its scan outputs, which become plain wires; with EQUIV_RENAME, a file of lines 'CELL
+# NAME', each cell takes the register name that the reference's synthesis gives it (a spare flop that stands
+# for a register of an ECO), so that eqcheck pairs the two by name
+python3 - "$netlist" "$work/in/net.v" "${EQUIV_RENAME:-}" <<'PY'
 import re
 import sys
 text = open(sys.argv[1]).read()
+if sys.argv[3]:
+    for line in open(sys.argv[3]):
+        if not line.strip():
+            continue
+        cell, name = line.split(None, 1)
+        text, count = re.subn(r"(?<=\s)" + re.escape(cell) + r"(?=\s*\()", lambda _: "\\" + name.strip() + " ", text)
+        if count != 1:
+            sys.exit(f"{cell} stands {count} times in the netlist, not once")
 end = text.index(");") + 2
 head = re.sub(r",\s*scan_out\b(?=\s*[,)])", "", text[:end])
 head = re.sub(r"\(\s*scan_out\s*,\s*", "(", head)
