@@ -32,7 +32,7 @@ export REPORTS_DIR := $(CURDIR)/$(REPORTS)
 export SYNTH_NETLIST := $(CURDIR)/$(NETLIST)
 export SDC_FILE := $(CURDIR)/$(SDC_FUNC)
 
-.PHONY: all synth floorplan pdn scan gplace place cts groute route finish gds handoff layout-checks layout-check-cases signoff-layout flow-ci equivalence floorplan-check floorplan-check-cases pictures clean-flow FORCE
+.PHONY: all synth floorplan pdn scan gplace place cts groute route finish gds handoff layout-checks layout-check-cases signoff-layout flow-ci equivalence floorplan-check floorplan-check-cases pictures spare-picture clean-flow FORCE
 all: gds
 
 # content stamps
@@ -85,7 +85,7 @@ endef
 $(eval $(call stage_rules,1_floorplan,$(NETLIST),flow/1_floorplan.tcl))
 $(eval $(call stage_rules,2_pdn,$(RESULTS)/1_floorplan.odb,flow/2_pdn.tcl))
 $(eval $(call stage_rules,3_scan,$(RESULTS)/2_pdn.odb,flow/3_scan.tcl))
-$(eval $(call stage_rules,4_gplace,$(RESULTS)/3_scan.odb,flow/4_gplace.tcl))
+$(eval $(call stage_rules,4_gplace,$(RESULTS)/3_scan.odb flow/spares.tcl,flow/4_gplace.tcl))
 $(eval $(call stage_rules,5_place,$(RESULTS)/4_gplace.odb,flow/5_place.tcl))
 
 $(eval $(call stage_rules,6_cts,$(RESULTS)/5_place.odb,flow/6_cts.tcl))
@@ -281,15 +281,17 @@ layout-reports: $(RESULTS)/final.odb
 hold_landing = python3 flow/hold_landing.py flow/settings.tcl \
   $(addprefix $(SIGNOFF_OUT)/$(1)/timing/,func/FF/sta.tsv shift/FF/sta.tsv) > $(2)
 
-# each bad case must make its check run and report a fault
+# each bad case must make its check run and report a fault; a case with a line '# expect: TEXT' must make
+# the check report a fault that holds TEXT
 LAYOUT_CASES := $(sort $(wildcard tests/cases/clock_*.tcl tests/cases/cells_*.tcl))
 layout-check-cases: $(RESULTS)/final.odb
 	@misses=0; for case in $(LAYOUT_CASES); do \
 	  name=$$(basename $$case .tcl); log=$(LOGS)/$$name.log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case | head -1); \
 	  CHECK_DEF=$(CURDIR)/$(FINAL_DEF) CHECK_SPEF=$(CURDIR)/$(RESULTS)/final.spef CHECK_EDIT=$(CURDIR)/$$case \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/$${name%%_*}_check.tcl < /dev/null > $$log 2>&1; \
-	  if [ $$? -ne 0 ] && grep -q '^FAIL' $$log && ! grep -q '^Error' $$log; \
-	  then echo "ok   $$case: $$(grep -m1 '^FAIL' $$log)"; \
+	  if [ $$? -ne 0 ] && grep -q "^FAIL.*$$expect" $$log && ! grep -q '^Error' $$log; \
+	  then echo "ok   $$case: $$(grep -m1 "^FAIL.*$$expect" $$log)"; \
 	  else echo "MISS $$case: the check did not report the fault"; misses=$$((misses + 1)); fi; \
 	done; test $$misses -eq 0
 
@@ -306,6 +308,38 @@ pictures: $(RESULTS)/final.odb
 	  QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(CURDIR)/$(PICTURES) PICTURE_STAGE=$$stage \
 	  $(OPENROAD) -no_init -no_splash -exit -log $(LOGS)/picture_$$stage.log flow/pictures.tcl < /dev/null || exit 1; \
 	done
+
+# spare cells of the routed layout by kind and region, their use, and the distance from the core to the nearest
+# complete free group
+SPARE_DEF ?= $(RESULTS)/final.def
+SPARE_REPORT ?= $(REPORTS)/spare_report.rpt
+SPARE_CASES ?= $(FLOW_BUILD)/spare_cases
+
+.PHONY: spare-report spare-report-case eco-spare-report
+spare-report: $(SPARE_DEF)
+	@mkdir -p $(dir $(SPARE_REPORT))
+	python3 checks/spare_report.py $(SPARE_DEF) | tee $(SPARE_REPORT)
+
+# The ECO revision's report goes beside its other reports.
+eco-spare-report:
+	$(MAKE) spare-report SPARE_DEF=$(ECO_RESULTS)/final.def SPARE_REPORT=$(ECO_REPORTS)/spare_report.rpt
+
+# each bad case is a copy of the layout that must make the report fail with its own FAIL line
+# $(call spare_case,CASE,FAIL PATTERN,FAULT)
+define spare_case
+python3 tests/cases/$(1).py $(SPARE_DEF) $(SPARE_CASES)/$(1).def > $(SPARE_CASES)/$(1).log 2>&1; \
+log=$(SPARE_CASES)/$(1).rpt; \
+if ! python3 checks/spare_report.py $(SPARE_CASES)/$(1).def > $$log 2>&1 && grep -qE '^FAIL spares: $(2)' $$log; \
+then echo "ok   tests/cases/$(1).py: $$(grep -m1 -E '^FAIL spares: $(2)' $$log)"; \
+else echo "MISS tests/cases/$(1).py: the report did not fail on $(3)"; misses=$$((misses + 1)); fi
+endef
+
+spare-report-case: $(SPARE_DEF)
+	@mkdir -p $(SPARE_CASES)
+	@misses=0; \
+	$(call spare_case,spare_floating_input,input [^ ]+ floats on no net,the input taken off its tie net); \
+	$(call spare_case,spare_region_missing,region hit lacks planned cells,the missing hit region); \
+	test $$misses -eq 0
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(EQUIV_DIR)
@@ -332,12 +366,16 @@ early: $(RESULTS)/5_place.odb
 	signoff run signoff/pcg.toml --early $(RESULTS)/5_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # four-state reset simulation, on the RTL and on the synthesized netlist
-.PHONY: fourstate fourstate-synth
+.PHONY: fourstate fourstate-synth fourstate-final
 fourstate:
 	$(call four_state,$(BUILD)/fourstate/rtl,$(RTL_SOURCES))
 
 fourstate-synth: $(NETLIST)
 	$(call four_state,$(BUILD)/fourstate/synth,$(NETLIST))
+
+# the routed netlist, with its spare cells and tie cells
+fourstate-final: $(RESULTS)/final.odb
+	$(call four_state,$(BUILD)/fourstate/final,$(RESULTS)/final.v)
 
 # scan shift through every chain of the placed netlist, and its bad case: a cut chain must fail
 .PHONY: scan-shift scan-shift-case
@@ -868,6 +906,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) floorplan-check-cases
+	$(MAKE) spare-report spare-report-case SPARE_DEF=$(RESULTS)/4_gplace.def SPARE_REPORT=$(REPORTS)/spare_report_placed.rpt
 	$(MAKE) fourstate
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-case

@@ -203,6 +203,37 @@ judge [llength $outside] \
   "[llength $outside] port registers clocked outside $port_latency_min to $port_latency_max ps, such as [lrange $outside 0 2]" \
   "port registers clocked within $port_latency_min to $port_latency_max ps"
 
+# spare flops: never the latest sink, and within the span of the other registers, so that they leave the port
+# registers' window as it is
+set spare_times {}
+set register_times {}
+dict for {name time} $sinks {
+  set cell [get_cells -of_objects [get_pins $name]]
+  if {[get_property [get_lib_cells -of_objects $cell] name] in $::env(MACRO_MASTERS)} {
+    continue
+  }
+  if {[string match spare_* [get_full_name $cell]]} {
+    lappend spare_times $time
+    lappend spare_names $name
+  } else {
+    lappend register_times $time
+  }
+}
+if {![llength $spare_times]} {
+  puts "     no spare flops"
+} else {
+  set register_first [tcl::mathfunc::min {*}$register_times]
+  set register_last [tcl::mathfunc::max {*}$register_times]
+  set spare_first [tcl::mathfunc::min {*}$spare_times]
+  set spare_last [tcl::mathfunc::max {*}$spare_times]
+  puts [format "     %d spare flops: %.1f to %.1f ps, other registers %.1f to %.1f ps" [llength $spare_times] \
+    $spare_first $spare_last $register_first $register_last]
+  judge [expr {$spare_first < $register_first || $spare_last > $register_last}] \
+    [format "spare flops clocked from %.1f to %.1f ps, outside the other registers' %.1f to %.1f ps" \
+      $spare_first $spare_last $register_first $register_last] \
+    "spare flops clocked within the other registers' arrivals, none the latest sink"
+}
+
 if {$faults} {
   puts "FAIL $faults faults"
   exit 1

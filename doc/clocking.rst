@@ -191,6 +191,19 @@ The release 1.0 figures are those of run r16. An order by leaf was tried in rele
 a loss of routed setup. Run r20 traced that loss to the global-route repair that release 1.0's own scan hold
 buffers had provoked, not to a slower path.
 
+Spare flops
+-----------
+
+The base of release 2.0 holds six spare flops (``SDFHx1``), two in each of the dense spare regions ``hit``,
+``status`` and ``read`` (Floorplan, section Spare cells). They are placed after global placement with ``clk`` on
+their clock pin and are left free, so the tree builder hangs each on a leaf that it builds for the registers
+around it, and the chains take them like any other flop. A spare flop must not change the tree's figures: the
+tree stage fails if one is clocked before the earliest or after the latest of the other registers, since one
+outside that span would be the latest sink or widen the window of the port registers. ``checks/clock_check.tcl``
+judges the same on the routed layout; its bad case ``tests/cases/clock_spare_latest.tcl`` delays one spare
+flop's clock pin by 100 ps and must fail it. In the tree stage of run r25 the six were clocked from 347.3 to
+355.4 ps at SS, the other registers from 341.5 to 372.4 ps.
+
 Latency trim
 ------------
 
@@ -262,6 +275,12 @@ there. Their clock pins therefore take 12 ps of hold uncertainty instead of 8 ps
 these inputs are repaired to 10 ps. The kit's delay cells ``HB1xp67`` to ``HB4xp67`` (RVT) are barred from every
 other step with the thinnest cells, and are allowed for hold repair, where they need about half the area of
 buffers. The same repair runs again on the global routes.
+
+Detailed routing can leave a few endpoints below the repair's margin. The trim stage (``flow/7_4_trim.tcl``)
+therefore reads the extracted parasitics of the routed layout, and gives each endpoint with less than the margin
+and 1 ps of hold at the fast corner, and at least 40 ps of setup to spare, a delay cell in front of it, which is
+placed and routed with the trim's own changes. In run r25 no endpoint was under it (hold +8.2 ps at FF in the
+flow's report).
 
 The flow leaves ``scan_en`` free, so the scan paths from each flop to the next are timed and repaired for
 hold with the functional clock. Shift mode has the same tree and the same hold checks, and sign-off times it

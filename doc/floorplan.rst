@@ -162,6 +162,92 @@ Chains       Clock         Flops (current netlist)
 16           ref_clk       1 (the timer toggle)
 ===========  ============  =================================
 
+Spare cells
+-----------
+
+From release 2.0 the base carries spare cells, so that a later change of function, the write-permission rule of
+the next stepping first, can be made in metal and vias alone and keep every base-layer mask. The flow inserts
+them after global placement (``flow/spares.tcl``, settings in ``flow/settings.tcl``), before the chains are
+stitched, and every later stage treats them as placed cells. Every name starts ``spare_``.
+
+A gate group holds what a metal-only patch maps onto: ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
+``XOR2x1``, two ``INVx1``, ``BUFx2`` and ``BUFx4`` (two strengths), the hold delay cell ``HB1xp67`` and a tie
+cell ``TIELOx1``, all in the LVT flavour at the smallest size that the placer's pin access allows. Every gate
+input hangs on the group's tie net, outputs are open, and gates and tie cells are ``dont_touch``, so that no
+repair of the flow sizes, buffers or removes them. A spare flop (``SDFHx1``) takes the tie net on its data input,
+``clk`` on its clock and ``scan_en`` on its scan enable, and is left free, so that the tree builder hangs it on a
+leaf that is there already and the chains take it like any other flop.
+
+Kinds and places:
+
+- The field: a group at each point of a 25 um grid over the core, or at the free place nearest it within half
+  the pitch. A trial global route of the placed logic gives each gcell's use of M2 to M4, the layers that a
+  metal-only change routes on, and no group takes a gcell above 70 % of their tracks (17,454 of 141,252 gcells
+  of 0.57 um were above in the layout of run r25). Macros with their halo, and the span between each port
+  and the registers on its net, are kept out too, so that no spare stands between a port register and its pin.
+  Where a placeable point is left farther than 45 um (Manhattan) from a complete group, most of all in the
+  crowded pin channels between the translation ways, a group goes at the free place nearest that point. The
+  field had 68 groups of 10 gates and a tie cell in run r25.
+- Dense groups where the known change lands: each region is centred on the registers of the change's cone and
+  stands within the change's reach of 40 um. ``hit`` at the translation cache's third stage (its error, valid
+  and replay registers and the fault event), between the translation ways and the template tops, in the band
+  where the patch of release 1.1 put most of its cells (run r21); ``status`` at the STATUS register of
+  ``u_cfg_decoder``; ``read`` at the read path of STATUS bit 3, where the change meets the latest base signal of
+  its cones, and where the cone of the permission fault event ends; ``descriptor`` at the status field of the
+  descriptor lanes, on its way east. Each is sized from a trial match of the patch against the base with spares,
+  counted after mapping onto the groups' kinds (50 gates and 2 flops), at twice the gates that its cone took and
+  never fewer than the 27 cells of the release 1.1 patch. Spare flops stand only in the dense groups, two each in
+  ``hit``, ``status`` and ``read``.
+- Taps: the write-permission bit of each translation way (``rd_out[2]``) is stored since the first revision and
+  read by no base logic, so its pin sits unrouted in a pin channel whose wiring can leave no way out on M2 to M4.
+  A ``BUFx2`` just below the channel gives each bit a wire that a change branches from.
+
+.. list-table:: Spare cells of run r25 (``checks/spare_report.py`` on the routed DEF)
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Cells
+     - Area
+   * - field
+     - 68
+     - 748
+     - 64.44 um2
+   * - hit
+     - 3
+     - 33, 2 of them flops
+     - 3.30 um2
+   * - status
+     - 7
+     - 69, 2 of them flops
+     - 5.83 um2
+   * - read
+     - 3
+     - 32, 2 of them flops
+     - 3.22 um2
+   * - descriptor
+     - 3
+     - 31
+     - 2.48 um2
+   * - tap
+     - 4
+     - 4
+     - 0.29 um2
+   * - all
+     - 88
+     - 917, 84 of them tie cells
+     - 79.56 um2
+
+The spares are 1.22 % of the placed standard cells and 0.64 % of their area. The largest distance from a
+placeable point of the core (1 um grid) to the centre of the nearest complete free group is 45.9 um, at
+(103.6, 168.6) um beside the north macros; the report allows the field's 45 um and 1 um for legalization.
+
+The tree stage fails if a spare flop is the latest sink or lies outside the span of the port registers
+(Clocking, section Spare flops). ``make spare-report`` writes the report by kind and region, their area, share
+and largest distance, and fails on a spare with a floating input (``tests/cases/spare_floating_input.py``) and on
+a region of the plan left without its group (``tests/cases/spare_region_missing.py``); ``make spare-report-case``
+runs both.
+
 Checks
 ------
 

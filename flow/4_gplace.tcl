@@ -8,6 +8,9 @@ set block [ord::get_db_block]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 run_hook after_global_placement
 
+# spare cells, placed before the chains are stitched so that the spare flops join them
+source [file join [file dirname [info script]] spares.tcl]
+
 # clock domain of each scan flop, traced back through clock gates and buffers to a port
 proc clock_port {net} {
   if {[info exists ::clock_ports($net)]} {

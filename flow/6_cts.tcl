@@ -276,10 +276,11 @@ read_wire_values
 # latency trim
 # The latency of the tree moves by a buffer level from one netlist to the next, and the port registers must
 # land in a window barely wider than the spread of the registers, so it is set by timing. Buffers like the
-# trunk's go in behind the pin buffer while each brings the mean arrival nearer its aim, and the second trunk
-# buffer then takes the size that comes nearest. The routed tree comes out 3 to 12 ps earlier than this
-# estimate, so the aim is the target plus 12 ps, and the pin buffer stays at its slowest size for the trim
-# on the routed tree, which can only make the tree earlier.
+# trunk's go in behind the pin buffer while the mean arrival stays at or under its aim, and the second trunk
+# buffer then takes the size that comes nearest. The pin buffer stays at its slowest size for the trim on the
+# routed tree, which can only make the tree earlier, by up to about 10 ps, so the aim is the target plus 12 ps
+# and a trim buffer that would take the estimate past it is left out: the routed tree has come out from 12 ps
+# earlier than this estimate to 0.4 ps later, and a tree 19 ps late cannot be trimmed back.
 proc mean_arrival {} {
   estimate_parasitics -placement
   mean_clock_arrival clk slow
@@ -300,7 +301,7 @@ while {1} {
   set buffer [insert_buffer -net $net -buffer_cell $::env(CTS_TRUNK_CELL) -location $place \
     -buffer_name clk_trim -net_name clk_trim]
   set step [expr {[mean_arrival] - $arrival}]
-  if {$wanted - $arrival < $step / 2} {
+  if {$arrival + $step > $wanted} {
     remove_buffers $buffer
     break
   }
@@ -350,6 +351,34 @@ if {$faults} {
 estimate_parasitics -placement
 check_reference
 report_stage_timing $reports_dir/6_cts_timing.rpt
+
+# spare flops in the tree
+# A spare flop hangs on a leaf of its own choosing, so it must be neither the latest sink nor outside the span of
+# the other registers' arrivals, which would widen the port registers' window.
+set spare_times {}
+set register_times {}
+dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match {[SD]*F*} [get_property [get_lib_cells -of_objects $cell] name]]} {
+    continue
+  }
+  if {[string match spare_* [get_full_name $cell]]} {
+    lappend spare_times $time
+  } else {
+    lappend register_times $time
+  }
+}
+if {[llength $spare_times]} {
+  set spare_first [tcl::mathfunc::min {*}$spare_times]
+  set spare_last [tcl::mathfunc::max {*}$spare_times]
+  set register_first [tcl::mathfunc::min {*}$register_times]
+  set register_last [tcl::mathfunc::max {*}$register_times]
+  puts [format "%d spare flops clocked %.1f to %.1f ps, the other registers %.1f to %.1f ps" [llength $spare_times] \
+    $spare_first $spare_last $register_first $register_last]
+  if {$spare_first < $register_first || $spare_last > $register_last} {
+    error "spare flops widen the registers' clock arrivals"
+  }
+}
 
 source $::env(FLOW_DIR)/cells.tcl
 set masters {}

@@ -123,6 +123,54 @@ set ::env(HOLD_UNCERTAINTY) 8
 set ::env(HOLD_MACRO_EXTRA_MARGIN) 4
 set ::env(HOLD_DELAY_CELLS) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# spare cells
+# A gate group holds what a metal-only change maps onto, at the smallest sizes that the placer's pin access
+# allows, in the first threshold. The patch is mapped onto the logic kinds alone. Groups stay out of gcells
+# whose use of M2 to M4 in a trial global route after placement is above the limit.
+set ::env(SPARE_GROUP_CELLS) {NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+  XOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+set ::env(SPARE_MAP_CELLS) {NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+  XOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set ::env(SPARE_TIE_CELL) TIELOx1_ASAP7_75t_L
+set ::env(SPARE_FLOP_CELL) SDFHx1_ASAP7_75t_L
+set ::env(SPARE_FIELD_PITCH) 25
+# Every placeable point of the core lies within this distance (Manhattan, um) of a complete field group. The
+# grid gives 25 um; the pin channels between the translation ways are crowded over the limit along their whole
+# length, so their deepest points are the farthest.
+set ::env(SPARE_FIELD_REACH) 45
+# a patch gate takes a spare within this distance (Manhattan, um) of its aim, and dense groups stand within it of
+# their cone
+set ::env(SPARE_REACH) 40
+set ::env(SPARE_CONGESTION_LAYERS) {M2 M3 M4}
+set ::env(SPARE_CONGESTION_LIMIT) 0.7
+
+# The write-permission bit of each translation way, stored since the first revision and read only by the
+# permission rule, gets a tap buffer below its pin channel.
+set ::env(SPARE_TAP_PINS) {u_translation_cache.u_way*.u_ram/rd_out[2]}
+set ::env(SPARE_TAP_CELL) BUFx2_ASAP7_75t_L
+set ::env(SPARE_TAP_REACH) 30
+
+# Dense regions: the cone registers that centre each, and its cells, twice the trial match of the change on
+# the kinds above and never fewer than 27. The read region stands at the STATUS register's read path of bit 3,
+# where the change meets the latest base signal of its cones; the cone of the permission fault event ends there
+# too, so its two spare flops let that register stand at the end of its cone.
+set ::env(SPARE_DENSE_REGIONS) {
+  hit {u_translation_cache.s3_error* u_translation_cache.s3_valid* u_translation_cache.s3_replay*
+       u_translation_cache.iommu_fault_event*}
+      {INVx1_ASAP7_75t_L 6 NAND2x1_ASAP7_75t_L 6 OAI21x1_ASAP7_75t_L 6 NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 2
+       XOR2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 2}
+  status {u_cfg_decoder.status_*}
+      {INVx1_ASAP7_75t_L 20 NAND2x1_ASAP7_75t_L 16 OAI21x1_ASAP7_75t_L 10 AOI21x1_ASAP7_75t_L 4
+       NOR2x1_ASAP7_75t_L 4 XOR2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 2
+       SDFHx1_ASAP7_75t_L 2}
+  read {u_cfg_decoder.read_value??3??$*}
+      {INVx1_ASAP7_75t_L 6 NAND2x1_ASAP7_75t_L 5 OAI21x1_ASAP7_75t_L 5 AOI21x1_ASAP7_75t_L 5 NOR2x1_ASAP7_75t_L 3
+       BUFx2_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2}
+  descriptor {g_lane*.u_expander_lane.op_status*}
+      {INVx1_ASAP7_75t_L 8 OAI21x1_ASAP7_75t_L 6 NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 2
+       XOR2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 2}
+}
+
 # routing
 set ::env(GRT_CONGESTION_ITERATIONS) 50
 set ::env(GRT_SETUP_SLACK_MARGIN) 5

@@ -48,6 +48,9 @@ proc cell_class {inst scan_tree_name} {
       || [$master getType] eq "CORE_WELLTAP"} {
     return taps
   }
+  if {[string match spare_* $name]} {
+    return spares
+  }
   if {[string match SDF* $cell]} {
     return scan_flops
   }
@@ -92,7 +95,7 @@ proc cell_class {inst scan_tree_name} {
 }
 
 set classes {logic flop_inverters scan_flops plain_flops clock_gates clock_tree hold_buffers port_buffers
-             scan_enable_tree timing_repair}
+             scan_enable_tree timing_repair spares}
 set report [open $::env(SIZE_REPORT) w]
 set columns {}
 foreach def $::env(SIZE_DEFS) {

@@ -24,7 +24,12 @@ if grep -q '_ASAP7_75t_' "$@" 2>/dev/null; then
   "${SYNTH_TOOL:-gatesyn}" models "${lib_args[@]}" -o "$work/cells.v" > "$work/models.log" 2>&1
   models+=("$work/cells.v")
 fi
-awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' "$cells" > "$work/icg.v"
+# a routed netlist's tree and repair resize the gates and change their threshold, so every size is copied once per
+# flavour, as for the scan shift
+: > "$work/icg.v"
+for flavour in R L SL; do
+  awk '/^module ICG/,/^endmodule/' "$cells" | sed "s/_ASAP7_75t_R /_ASAP7_75t_$flavour /" >> "$work/icg.v"
+done
 awk '/^primitive altos_latch *\(/ { keep = 1 } keep { print } keep && /^endprimitive/ { exit }' "$cells" >> "$work/icg.v"
 
 "${SIM_TOOL:-poppy}" sim --top fourstate_tb -nospecify --timescale 1ns/1ps "$@" "${models[@]}" "$work/icg.v" \
