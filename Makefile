@@ -433,6 +433,7 @@ ECO_MATCH := $(ECO_FLOW)/match
 ECO_RESULTS := $(ECO_FLOW)/results
 ECO_REPORTS := $(ECO_FLOW)/reports
 ECO_LOGS := $(ECO_FLOW)/logs
+ECO_TOP_LAYER := M4
 ABC ?= yosys-abc
 SAT_SOLVER ?= yices-sat
 
@@ -452,18 +453,30 @@ $(ECO_MATCH)/patch.tcl: $(ECO_MATCH)/inputs.sha
 # report as for the base
 $(REPORTS)/scan_chains.rpt: $(RESULTS)/4_gplace.odb ;
 
-ECO_INPUTS := $(RESULTS)/final.odb $(RESULTS)/final.spef $(REPORTS)/scan_chains.rpt $(ECO_MATCH)/patch.tcl \
-  flow/9_eco.tcl flow/extract.tcl \
-  flow/8_report.tcl
+ECO_INPUTS := $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.spef $(REPORTS)/scan_chains.rpt \
+  $(ECO_MATCH)/patch.tcl flow/9_eco.tcl flow/eco_route.tcl flow/def_splice.py flow/9_eco_final.tcl flow/extract.tcl \
+  flow/8_report.tcl $(wildcard tools/hooks/eco/*.tcl)
 
 $(ECO_RESULTS)/final.sha: $(ECO_INPUTS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(ECO_INPUTS) $(FLOW_COMMON),echo '$(THREADS)'; $(PNR_VERSION))
 
+# The patch is wired onto the base's spares, routed on M2 to M4 in a session of its own that holds every other
+# wire, and spliced into the patched layout, which the final session reads again.
+ECO_ENV = RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) ECO_BASE_RESULTS=$(CURDIR)/$(RESULTS) \
+  ECO_BASE_REPORTS=$(CURDIR)/$(REPORTS)
+
 $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/final.sha
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) ECO_BASE_RESULTS=$(CURDIR)/$(RESULTS) \
-	ECO_BASE_REPORTS=$(CURDIR)/$(REPORTS) ECO_PATCH=$(CURDIR)/$(ECO_MATCH)/patch.tcl \
-	$(call layout_stage,flow/9_eco.tcl,$(ECO_LOGS)/9_eco.log)
+	$(ECO_ENV) ECO_PATCH=$(CURDIR)/$(ECO_MATCH)/patch.tcl $(call layout_stage,flow/9_eco.tcl,$(ECO_LOGS)/9_eco.log)
+	ECO_ROUTE_DEF=$(CURDIR)/$(ECO_RESULTS)/9_eco_patched.def ECO_ROUTE_NETS=$(CURDIR)/$(ECO_REPORTS)/9_eco_nets.txt \
+	ECO_ROUTE_KEPT=$(CURDIR)/$(ECO_REPORTS)/9_eco_kept.txt ECO_ROUTE_DIR=$(CURDIR)/$(ECO_RESULTS)/route ECO_ROUTE_TOP_LAYER=$(ECO_TOP_LAYER) \
+	$(call layout_stage,flow/eco_route.tcl,$(ECO_LOGS)/9_eco_route.log)
+	python3 flow/def_splice.py --nets $(ECO_REPORTS)/9_eco_nets.txt --kept $(ECO_REPORTS)/9_eco_kept.txt \
+	  --freed $(ECO_RESULTS)/route/eco_route_freed.txt \
+	  --lef $(shell tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/settings.tcl; puts $$::env(TECH_LEF)') \
+	  --top-layer $(ECO_TOP_LAYER) $(ECO_RESULTS)/9_eco_patched.def $(ECO_RESULTS)/route/eco_route.def \
+	  $(ECO_RESULTS)/9_eco_spliced.def > $(ECO_LOGS)/9_eco_splice.log
+	$(ECO_ENV) $(call layout_stage,flow/9_eco_final.tcl,$(ECO_LOGS)/9_eco_final.log)
 	$(call extract,$(ECO_RESULTS)/final.def,$(ECO_RESULTS)/final.spef,$(ECO_LOGS)/9_extract.log)
 	RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) \
 	$(call layout_stage,flow/8_report.tcl,$(ECO_LOGS)/9_report.log)
@@ -478,23 +491,48 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb flow/stream.py
 
 eco: $(ECO_RESULTS)/final.gds
 
-# picture of the die with the cells that the patch added
+# bad cases of the ECO stage, each in a folder of its own: the base without the hit region's spares, and a patch
+# whose nearest free spares lie beyond reach; the stage must stop on each
+ECO_STAGE_CASES := eco_no_hit_groups:'spare region hit of the plan has no free spare' \
+  eco_spares_beyond_reach:'has no free spare within [0-9]+ um'
+.PHONY: eco-stage-cases
+eco-stage-cases: $(ECO_RESULTS)/final.odb
+	@misses=0; for case in $(ECO_STAGE_CASES); do \
+	  name=$${case%%:*}; pattern=$${case#*:}; dir=$(CURDIR)/$(ECO_FLOW)/cases/$$name; mkdir -p $$dir; \
+	  RESULTS_DIR=$$dir REPORTS_DIR=$$dir ECO_BASE_RESULTS=$(CURDIR)/$(RESULTS) ECO_BASE_REPORTS=$(CURDIR)/$(REPORTS) \
+	  ECO_PATCH=$(CURDIR)/$(ECO_MATCH)/patch.tcl ECO_CASE=$(CURDIR)/tests/cases/$$name.tcl \
+	    $(call layout_stage,flow/9_eco.tcl,$$dir/9_eco.log) > /dev/null 2>&1; \
+	  if [ $$? -ne 0 ] && grep -qE "$$pattern" $$dir/9_eco.log; \
+	  then echo "ok   tests/cases/$$name.tcl: $$(grep -m1 -oE "[^ ]*$$pattern.*" $$dir/9_eco.log)"; \
+	  else echo "MISS tests/cases/$$name.tcl: the stage did not stop"; misses=$$((misses + 1)); fi; \
+	done; test $$misses -eq 0
+
+# pictures of the base's spares by region, and of the spares that the ECO used with the wiring it routed
 .PHONY: eco-picture
-eco-picture: $(ECO_RESULTS)/final.odb
-	@mkdir -p $(ECO_DIR)/flow/pictures
+spare-picture: $(RESULTS)/final.def
+	@mkdir -p $(PICTURES)
+	$(KLAYOUT) -zz -rd inputs_file=$(RESULTS)/final_stream.txt -rd def_file=$(RESULTS)/final.def \
+	  -rd out_file=$(PICTURES)/spares.png -r flow/spare_picture.py
+
+eco-picture: $(ECO_RESULTS)/final.odb $(RESULTS)/final.def
+	@mkdir -p $(ECO_FLOW)/pictures
 	$(KLAYOUT) -zz -rd inputs_file=$(ECO_RESULTS)/final_stream.txt -rd def_file=$(ECO_RESULTS)/final.def \
-	  -rd report_file=$(ECO_REPORTS)/9_eco.rpt -rd out_file=$(ECO_DIR)/flow/pictures/eco_cells.png -r flow/eco_picture.py
+	  -rd base_def_file=$(RESULTS)/final.def -rd spares_file=$(ECO_REPORTS)/9_eco_spares.rpt \
+	  -rd nets_file=$(ECO_REPORTS)/9_eco_nets.txt -rd freed_file=$(ECO_RESULTS)/route/eco_route_freed.txt \
+	  -rd out_file=$(ECO_FLOW)/pictures/eco_spares.png -r flow/eco_picture.py
 
 # equivalence of the ECO's routed netlist with the patched RTL
+$(ECO_REPORTS)/9_eco_registers.txt: $(ECO_RESULTS)/final.odb ;
 ECO_EQUIV_DIR := $(ECO_DIR)/equivalence
-ECO_EQUIV_INPUTS := $(ECO_SYNTH)/inputs.sha $(ECO_NETLIST) $(ECO_RESULTS)/final.v $(wildcard tools/equivalence/*)
+ECO_EQUIV_INPUTS := $(ECO_SYNTH)/inputs.sha $(ECO_NETLIST) $(ECO_RESULTS)/final.v $(ECO_REPORTS)/9_eco_registers.txt \
+  $(wildcard tools/equivalence/*)
 
 $(ECO_EQUIV_DIR)/inputs.sha: $(ECO_EQUIV_INPUTS) FORCE
 	$(call stamp,$(ECO_EQUIV_INPUTS),echo '$(DESIGN) $(PARAMETERS)'; $(EQUIV_VERSION))
 
 $(ECO_EQUIV_DIR)/pass: $(ECO_EQUIV_DIR)/inputs.sha
 	rm -f $@
-	$(equivalence_check) $(DESIGN) '$(PARAMETERS)' $(CURDIR)/$(ECO_RESULTS)/final.v $(CURDIR)/$(ECO_SYNTH)/stages \
+	EQUIV_RENAME=$(CURDIR)/$(ECO_REPORTS)/9_eco_registers.txt $(equivalence_check) $(DESIGN) '$(PARAMETERS)' $(CURDIR)/$(ECO_RESULTS)/final.v $(CURDIR)/$(ECO_SYNTH)/stages \
 	  $(CURDIR)/$(ECO_EQUIV_DIR) $(abspath $(ECO_RTL))
 	touch $@
 
@@ -509,9 +547,9 @@ ECO_LOGS ?= $(ECO_DIR)/flow/logs
 ECO_HANDOFF := $(ECO_DIR)/flow/handoff
 ECO_HANDOFF_FILES := $(patsubst $(HANDOFF)/%,$(ECO_HANDOFF)/%,$(HANDOFF_FILES))
 
-.PHONY: eco-checks eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-scan-shift \
+.PHONY: eco-checks eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-fourstate-final eco-scan-shift \
   eco-handoff abstract-compare abstract-compare-case eco-views-check eco-slack eco-slack-case
-eco-checks: eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-scan-shift \
+eco-checks: eco-layout-checks eco-floorplan-check eco-fourstate eco-fourstate-synth eco-fourstate-final eco-scan-shift \
   abstract-compare-case eco-views-check eco-sdc-check eco-slack eco-slack-case eco-equivalence
 
 eco-views-check: eco-handoff
@@ -555,6 +593,9 @@ eco-fourstate: $(ECO_DIR)/design.json
 eco-fourstate-synth: $(ECO_NETLIST)
 	$(call four_state,$(ECO_DIR)/fourstate/synth,$(ECO_NETLIST))
 
+eco-fourstate-final: $(ECO_RESULTS)/final.odb
+	$(call four_state,$(ECO_DIR)/fourstate/final,$(ECO_RESULTS)/final.v)
+
 # scan shift through every chain of the ECO's final netlist, whose new flops lengthen some chains
 eco-scan-shift: $(ECO_RESULTS)/final.v $(ECO_REPORTS)/scan_chains.rpt
 	$(call scan_shift,$(ECO_DIR)/scan_shift,$(ECO_RESULTS)/final.v,$(ECO_REPORTS)/scan_chains.rpt)
@@ -585,9 +626,13 @@ eco-handoff: $(ECO_HANDOFF)/views.done $(ECO_HANDOFF)/$(DESIGN).v $(ECO_HANDOFF)
   $(ECO_HANDOFF)/$(DESIGN).gds
 	@for file in $(ECO_HANDOFF_FILES); do test -s $$file || { echo "missing $$file"; exit 1; }; done
 
-# The ECO revision replaces the base in the parent's layout, so its abstract keeps the base's pins and outline.
+# The ECO revision replaces the base in the parent's layout, so its abstract keeps the base's pins and outline,
+# and both keep those of the last release, whose table stands for its abstract.
+RELEASE_PINS := tests/cases/release_1_2_abstract_pins.txt
 abstract-compare: $(HANDOFF)/views.done $(ECO_HANDOFF)/views.done
 	python3 checks/abstract_compare.py $(HANDOFF)/$(DESIGN).lef $(ECO_HANDOFF)/$(DESIGN).lef
+	python3 checks/abstract_compare.py $(RELEASE_PINS) $(HANDOFF)/$(DESIGN).lef
+	python3 checks/abstract_compare.py $(RELEASE_PINS) $(ECO_HANDOFF)/$(DESIGN).lef
 
 # its bad case: a pin moved in a copy of the base's abstract must fail
 abstract-compare-case: $(HANDOFF)/views.done
@@ -917,23 +962,26 @@ ci:
 HANDOFF_CHECKS := flat-timing flat-timing-case reset-check reset-check-case model-check model-check-case \
   scan-enable-check scan-enable-check-case eco-proofs eco-proof-cases
 
+# SIGNOFF_RECORD=--record writes the figures of both runs to runs/signoff.csv
+SIGNOFF_RECORD ?=
+
 # the whole sign-off from a clean checkout: the layout to GDS and the hand-off views, every check of the
-# sign-off command, then the project's own scripts; then the same for the ECO revision, built on the base's
-# routed database, with those of the hand-off, its size from the report, and the pictures of both; one whole
-# run at a time
+# sign-off command, then the project's own scripts and the spare report; then the same for the ECO revision,
+# built on the base's spares, with the ECO stage's bad cases and those of the hand-off, its size from the report,
+# and the pictures of both; one whole run at a time
 .PHONY: signoff
 signoff: $(RESULTS)/final.gds $(HANDOFF)/views.done $(addprefix $(HANDOFF)/$(DESIGN),.v .spef .gds)
 	status=0; \
-	signoff run signoff/pcg.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/pcg || status=1; \
+	signoff run signoff/pcg.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/pcg || status=1; \
 	$(call hold_landing,pcg,$(REPORTS)/hold_landing.rpt) || status=1; \
-	$(MAKE) layout-checks layout-check-cases layout-reports fourstate fourstate-synth views-check views-check-case \
-	  sdc-check || status=1; \
+	$(MAKE) layout-checks layout-check-cases layout-reports fourstate fourstate-synth fourstate-final views-check views-check-case \
+	  sdc-check spare-report spare-report-case || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) eco handoff || status=1; \
-	signoff run signoff/pcg_eco.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/pcg_eco || status=1; \
+	signoff run signoff/pcg_eco.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/pcg_eco || status=1; \
 	$(call hold_landing,pcg_eco,$(ECO_REPORTS)/hold_landing.rpt) || status=1; \
-	$(MAKE) --keep-going eco-checks || status=1; \
+	$(MAKE) --keep-going eco-checks eco-spare-report eco-stage-cases || status=1; \
 	$(MAKE) --keep-going $(HANDOFF_CHECKS) || status=1; \
-	$(MAKE) pictures eco-picture || status=1; \
-	$(call report_figures,$(SIGNOFF_OUT)/pcg_eco/report.json,cells_added cells_moved) || status=1; \
+	$(MAKE) pictures spare-picture eco-picture || status=1; \
+	$(call report_figures,$(SIGNOFF_OUT)/pcg_eco/report.json,cells_added cells_moved nets_rerouted) || status=1; \
 	exit $$status

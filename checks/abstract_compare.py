@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 # usage: abstract_compare.py BASE.lef REVISION.lef
+#        abstract_compare.py --write-pins ABSTRACT.lef > PINS.txt
+# BASE may also be such a table of an abstract's outline and pins, which stands for the abstract of a release.
 import sys
 from collections import Counter
 from decimal import Decimal, InvalidOperation
@@ -177,11 +179,71 @@ def compare(base, revision):
     return faults
 
 
+PIN_TABLE = "# abstract outline and pins"
+
+
+def write_pins(macros):
+    lines = [PIN_TABLE]
+    for name, macro in sorted(macros.items()):
+        for key, value in sorted(macro["outline"].items()):
+            lines.append(f"macro {name} {key} {value}")
+        for pin_name, pin in sorted(macro["pins"].items()):
+            lines.append(f"pin {name} {pin_name} {pin['DIRECTION'] or '-'} | {pin['USE'] or '-'} | {pin['SHAPE'] or '-'}")
+            for index, port in enumerate(pin["ports"]):
+                for shape in port:
+                    lines.append(f"shape {name} {pin_name} {index} {shape}")
+    return "\n".join(lines) + "\n"
+
+
+def read_pins(path):
+    """A table of write_pins, read back into the form of read_abstract."""
+    macros = {}
+    with open(path) as table:
+        lines = [line.rstrip("\n") for line in table if not line.startswith("# generated")]
+    if not lines or lines[0] != PIN_TABLE:
+        raise LefError(f"{path}: not a table of abstract pins")
+    for number_, line in enumerate(lines[1:], 2):
+        words = line.split(" ")
+        if len(words) < 4:
+            raise LefError(f"{path}:{number_}: unread line")
+        kind, name = words[0], words[1]
+        macro = macros.setdefault(name, {"outline": {}, "pins": {}})
+        if kind == "macro":
+            macro["outline"][words[2]] = " ".join(words[3:])
+        elif kind == "pin":
+            fields = " ".join(words[3:]).split(" | ")
+            if len(fields) != 3:
+                raise LefError(f"{path}:{number_}: unread pin line")
+            fields = ["" if field == "-" else field for field in fields]
+            macro["pins"][words[2]] = {"DIRECTION": fields[0], "USE": fields[1], "SHAPE": fields[2], "ports": []}
+        elif kind == "shape":
+            ports = macro["pins"][words[2]]["ports"]
+            index = int(words[3])
+            while len(ports) <= index:
+                ports.append([])
+            ports[index].append(" ".join(words[4:]))
+        else:
+            raise LefError(f"{path}:{number_}: unread line")
+    for macro in macros.values():
+        for pin in macro["pins"].values():
+            pin["ports"] = sorted(sorted(port) for port in pin["ports"])
+    return macros
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--write-pins":
+        try:
+            sys.stdout.write(write_pins(read_abstract(sys.argv[2])))
+        except (LefError, OSError) as error:
+            sys.exit(f"FAIL abstract: {error}")
+        return 0
     if len(sys.argv) != 3:
         sys.exit("usage: abstract_compare.py BASE.lef REVISION.lef")
     try:
-        base = read_abstract(sys.argv[1])
+        with open(sys.argv[1]) as first:
+            head = [first.readline() for _ in range(2)]
+        is_table = any(line.rstrip("\n") == PIN_TABLE for line in head)
+        base = read_pins(sys.argv[1]) if is_table else read_abstract(sys.argv[1])
         revision = read_abstract(sys.argv[2])
     except (LefError, OSError) as error:
         print(f"FAIL abstract: {error}")

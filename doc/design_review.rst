@@ -6,8 +6,10 @@ plan. They worked concrete cases through it and reported the faults they could s
 added cases S1 to S5. Rows A1 to A3 come from changes made during design, reviewed in the same way. Rows B1 to B4
 come from a reading of the frozen base revision's layout and records, rows C1 to C4 from a reading of the
 functional ECO's plan against the requirements, rows D1 to D8 from a reading of release 1.0 and its hand-off, and
-rows Q1 to Q6 from a reading of the plan for release 1.2, which reads the hand-off as the NIC's top reads it, all
-made in the same way. Each row gives the failing case, its
+rows Q1 to Q6 from a reading of the plan for release 1.2, which reads the hand-off as the NIC's top reads it, and
+rows T1 to T5 from a reading of the plan for release 2.0, which gives the base spare cells and makes the ECO a change
+of metal alone, all made in the same way. Rows U1 to U8 record the items of release 2.0 itself and the three items
+that the reading of release 1.2 left. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it. A
 row whose run does not exist yet or fails is marked as a miss.
 
@@ -359,3 +361,107 @@ row whose run does not exist yet or fails is marked as a miss.
        ``/`` in their names; sessions that read the DEF do not match them to the SPEF, while those that read the
        netlist, as a top does, match them all.
      - ``make flat-timing`` and its bad cases: hold inside each copy equals the block alone (+8.6 ps at FF)
+   * - T1
+     - The patch finder stops when a base register is missing from the patched netlist, and every spare flop is
+       one. The ECO stage also created cells, swept the old cone's dead gates, removed and refilled fill, and ran
+       repair commands that add or resize cells, so ``placement``, ``base_layers`` and no cell added would all fail.
+     - high
+     - ``flow/eco_match.py`` leaves the ``spare_*`` cells out of its register check, cut points and equivalence
+       classes. ``flow/9_eco.tcl`` assigns the patch to free spares, leaves dead gates and fill in place, repairs
+       only by rewiring spare buffers, and stops if any cell is added, removed, moved or resized.
+     - ECO stage in runs r25 and r26 (0 added, moved, resized); bad cases ``tests/cases/eco_no_hit_groups.tcl`` and
+       ``tests/cases/eco_spares_beyond_reach.tcl``; sign-off ``frozen`` and goals of ``pcg_eco``
+   * - T2
+     - The dense groups were to be sized from release 1.0's patch (13 gates, 4 inverters, 2 flops), but the patch on
+       today's base is 27 cells with 11 inverters, and its gates are of kinds the groups lack: an AND or a
+       three-input gate takes two or three spares.
+     - high
+     - Each region is sized from a trial match of the patch against the base with spares, counted after mapping
+       onto the groups' kinds (50 gates and 2 flops), at twice what its cone took and never below 27 cells. The
+       stage stops where the patch cannot be mapped within reach.
+     - trial match in ``build/eco/flow/match/match.rpt`` (run r25); ``tests/cases/eco_spares_beyond_reach.tcl``
+   * - T3
+     - A scan flop in every group of the field puts sinks where no register stands. The port registers and the
+       latest sink use 24 of the 30 ps window, and outlying flops also add shift links across leaves and their hold
+       buffers, out of about 245 um2 of area room.
+     - medium
+     - Spare flops stand only in the dense groups (six), and the tree stage fails if a spare flop is the latest sink
+       or lies outside the other registers' arrivals. The own clock check judges the same on the routed layout.
+     - ``flow/6_cts.tcl`` and ``make layout-checks`` in runs r25 and r26; bad case
+       ``tests/cases/clock_spare_latest.tcl``; size table (spares row)
+   * - T4
+     - Keeping spares out of the channels that carry the 512-bit path would empty the 41.6 um band between the
+       translation ways and the templates, where run r21's patch put most of its cells; with the change routed on
+       M2 to M4, which the macros block, groups outside the band are out of reach.
+     - medium
+     - Keep-out is set by a trial global route's use of M2 to M4 per gcell (at most 70 %), not by region, and the
+       hit group stands in the band's rows under that figure, within the reach of 40 um.
+     - ``make spare-report`` (largest distance 45.9 um within 46 um) in runs r25 and r26; Floorplan, section Spare
+       cells
+   * - T5
+     - A ``[frozen]`` item that misses fails the sign-off, so holding M5 to M7 cannot be a best-effort figure; the
+       router moves other nets and the clock trunk whatever their wire type, and the extraction and views would be
+       made from the database rather than the spliced DEF.
+     - high
+     - The change is routed in a scratch session from the DEF with every other net held as special wiring, on M1 to
+       M4 alone, and spliced into the patched DEF (``flow/eco_route.tcl``, ``flow/def_splice.py``). The database is
+       read again from the spliced DEF (``flow/9_eco_final.tcl``) before extraction, views, checks and pictures.
+       ``layers`` is frozen from the start.
+     - sign-off ``frozen`` of ``pcg_eco`` with ``placement``, ``base_layers`` and ``layers`` (run r26)
+   * - U1
+     - The spare plan: which kinds, how many and where, so that a change lands within reach anywhere and densely
+       where it is known.
+     - high
+     - A field of 68 groups on a 25 um grid with holes filled to 45 um, dense groups ``hit``, ``status``,
+       ``read`` and ``descriptor``, taps on the four stored write-permission bits; 917 cells, 79.56 um2.
+     - Floorplan, section Spare cells; ``make spare-report`` and ``make spare-report-case`` (a floating input, a
+       region left out), in CI and runs r25 and r26
+   * - U2
+     - The base with spares must keep every target and goal of release 1.2, with spares and repairs sharing about
+       240 um2 of area room.
+     - high
+     - The trim stage's last hold repair on extracted wires; the tree stage's latency trim adds no trim buffer that
+       takes the estimate past its aim, since the routed tree no longer comes out earlier than the estimate.
+     - sign-off of ``pcg`` and own clock, cell and floorplan checks (runs r25 and r26)
+   * - U3
+     - The metal-only change: each gate of the patch on a spare of its kind, each register on a spare flop, chosen
+       by distance and slack, with setup repaired by spare buffers alone.
+     - high
+     - Mapping onto the spare kinds, assignment by slack order, wire-length refinement, spare ``BUFx4`` on new nets
+       over 20 um, the nearest copy of a buffered base signal, and a dense group with two flops at the end of the
+       fault event's cone. Three earlier attempts missed setup by 55 to 124 ps.
+     - ECO stage and sign-off of ``pcg_eco`` (runs r25 and r26)
+   * - U4
+     - The held layers: the change may need new masks for M1 to M4 and their vias alone.
+     - high
+     - ``[frozen]`` keeps ``base_layers`` and ``layers`` M5, M6, M7, V4, V5 and V6; the splice fails on wiring
+       above M4.
+     - sign-off ``frozen`` of ``pcg_eco`` (run r26)
+   * - U5
+     - The rerouted nets: a net other than the patch's own may only change for a stated reason.
+     - medium
+     - The stage lists every routed net with its reason (new, gained a branch, tie net that lost inputs, freed in
+       the way of the change); ``make signoff`` prints ``nets_rerouted``. A branch whose tap meets another net's
+       wire tries the next tap instead of being excused.
+     - ``build/eco/flow/reports/9_eco_spares.rpt`` and ``9_eco.rpt`` (run r26: 102 nets, none freed)
+   * - U6
+     - Flat timing read an input's slack at its driver pin without common path pessimism removal and added the
+       copy's credit at its spine tap as one figure.
+     - medium
+     - The boundary figures come from path reports, the worst paths of each interface and side at each corner;
+       the pin reading with the added credit agrees with them within 0.003 ps.
+     - ``make flat-timing`` and its bad cases ``tests/cases/flat_paths_missing.py`` and
+       ``tests/cases/flat_paths_unparsed.py`` (run r26)
+   * - U7
+     - The window of ``scan_en`` rested on the edges of ``ref_clk`` and ``clk`` coinciding in shift.
+     - medium
+     - Each flop and clock gate is timed against its own clock's edges at that clock's pin; the Interface gives
+       the window against each clock.
+     - ``make scan-enable-check`` and ``tests/cases/scan_enable_ref_clk_short.tcl`` (run r26)
+   * - U8
+     - The models read 5.55 and 5.16 ps pessimistic in hold at ``desc_credit_valid`` and ``iommu_rsp_valid`` at
+       SS, with no cause traced.
+     - low
+     - Traced to constants in the layout tool's written hold tables at those pins (+5.76/+6.08 and +5.14/+4.90 ps);
+       kept listed as pessimism, not repaired.
+     - ``make model-check`` (run r26); Integration, section Open items

@@ -962,38 +962,39 @@ The ECO revision adds the write-permission rule (Interface, section Write permis
 write permission, for a receive request, sends the request as an error descriptor with status 2 in byte 63 and sets
 ``STATUS.PERMISSION_FAULT`` (bit 3, cleared by writing 1). Nothing else at the ports changes.
 
-The revision is made on the base's routed database. Pins, outline, clock tree, macros and power grid are those of
-the base, so the abstract, the pin tables and the supply straps above hold for it, and it takes the base's place in
-the NIC. Its two new registers, ``u_translation_cache.permission_fault_event`` and
-``u_cfg_decoder.status_permission_fault``, hang on existing clock leaf nets and join existing scan chains. A chain
-that takes one of them grows by one flop and so changes its polarity. Each new flop joins one of the shortest
-chains of its clock, so the chains stay within one flop of each other. Its
-sign-off configuration freezes the ports, pins, pin order, outline and clock tree against the base's routed DEF
-and allows at most 150 cells added and 300 moved.
+From release 2.0 the revision is a change of metal and vias alone on the base's routed database. The base carries
+917 spare cells (Floorplan, section Spare cells): a field of 68 gate groups over the whole core, at most 45.9 um
+from any placeable point, denser groups at the translation cache's third stage, the STATUS register, its read
+path and the descriptor lanes' status field, six spare flops in those groups, and a tap buffer on each
+translation way's stored write-permission bit. The patch takes 58 of them: 50 gates (23 inverters, 8 NAND2, 7
+NOR2, 6 AOI21, 6 OAI21), 6 ``BUFx4`` on its long nets and 2 spare flops, which stand for
+``u_translation_cache.permission_fault_event`` and ``u_cfg_decoder.status_permission_fault``. No cell is added,
+removed, resized or moved, and the base's dead gates, fill and tie cells stay where they are. The spare flops hang
+on the base's clock leaves and stand in the base's chains, so the clock tree and the chains are those of the base.
 
-``make handoff`` writes its views to ``$(BUILD)/eco/flow/handoff`` with the same sessions as the base's and the
-base's model constraints. It then compares the ECO revision's abstract with the base's
-(``checks/abstract_compare.py``), which must find the same pins and outline.
+Its masks: the change is routed on M1 to M4 and their vias (V1 to V3) alone, and its sign-off configuration
+freezes the base layers, the placement, and M5, M6, M7 with V4, V5 and V6 against the base's routed layout, as
+well as the ports, pins, pin order, outline and clock tree. A stepping from the base therefore needs new masks for
+M1 to M4 and V1 to V3 only; the supply straps, the clock trunk and every wire above M4 are the base's. In run r25
+the patch routed 102 nets: 48 new nets, 39 base nets that gained a branch to a new pin and kept their wiring, and
+15 spare tie nets that lost the inputs that the patch took; no other net was freed or routed again. A base signal
+that a spare reads is taken from the copy nearest the spare where a buffer tree gives several (13 inputs in run
+r25).
 
-In run r21 the patch added 27 cells to the base of release 1.1 (11 gates, 2 flops, 11 inverters and 3 buffers,
-one of them a delay cell), removed 5 and moved none (``build/eco/flow/reports/9_eco.rpt``). The new flops joined
-chains 10 and 14, which now hold 1,119 flops each and so have turned inverting, on the leaf nets
-``clknet_leaf_173_clk_trunk9511`` and ``clknet_leaf_176_clk_trunk9511``. The project's clock check of the ECO
-layout gives 17,915 sinks from 313.5 to 348.2 ps at SS, mean 332.4 ps, skew 34.6 ps, and port registers from
-323.1 to 347.3 ps. The latest sink is now the new register ``u_translation_cache.permission_fault_event``, 1.1 ps
-later than the base's latest. The flow's timing of that layout is +34.5 ps of setup at SS and +8.6 ps of hold at
-FF. The sign-off of the ECO revision gave SIGNOFF PASS with 30 checks passed, setup +38.4 ps at SS (from
-``u_cfg_decoder.address[2]`` to ``u_cfg_decoder.read_value[3]``) and hold +8.6 ps at FF, and its abstract matched
-the base's outline and its 1,444 pins with 1,592 shapes.
+The top takes again the GDS, the netlist, the SPEF and the timing models of the revision it places. Pins, their
+shapes and the outline are those of release 1.2 on both revisions, and the LEF abstract is unchanged; the
+project's abstract compare holds each revision's abstract against release 1.2's pin table
+(``tests/cases/release_1_2_abstract_pins.txt``) and the two revisions' against each other.
 
-The ECO revision's SDC files take ``u_cfg_decoder.words_left[2]`` as the reference register of ``clk``, a register
-outside the clock gates, and the constraints read-back passes both of them. Its bad case for ``shift``
-(``tests/cases/sdc_gates_stopped.py``), which stops every clock gate, is expected to leave the reference register
-without a clock. Here the register kept its clock, and the read-back failed the case on other grounds instead (the
-reference register 3.54 ps from the mean arrival and 62,393 slacks apart), so make reported it as a miss and
-``make signoff`` of run r21 exited with status 2. Since commit 47c056e make knows the case by the registers that
-lose their clock (an infinite slack with the written constraints), which both revisions show, and run r22 passed
-it on both.
+``make handoff`` writes the ECO revision's views to ``$(BUILD)/eco/flow/handoff`` with the same sessions as the
+base's and the base's model constraints.
+
+In run r25 the flow's timing of the ECO layout gave +7.4 ps of setup at SS (at
+``g_lane[0].u_expander_lane.op_status[1]``, the descriptor's status field 112 um east of the cone) and +8.2 ps of
+hold at FF. Three attempts preceded it on the same base: the cone mapped as a whole gave -124 ps, the cells placed by
+their nets' pull gave -55 ps, and spare buffers on the long nets -58 ps at ``u_cfg_decoder.read_value[3]``; a dense
+group at that read path with two spare flops, so that the fault event stands at the end of its cone, and the
+nearest copy of each buffered base signal closed it.
 
 Two rules of the revision cannot be seen at the ports: a fault and a clear of the flag in the same cycle leave it
 set, and a page that hits in two ways takes the lower way's write permission. Both are proved on the patched RTL

@@ -419,23 +419,35 @@ the fault event (``u_translation_cache.permission_fault_event``) and the sticky 
 pipeline stage is added.
 
 The base revision's RTL, bench and scripts stay as they are, so that make rebuilds the base database. The RTL and
-bench changes are ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy in the build folder. The ECO
-is a scripted stage on the base's routed database:
+bench changes are ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy in the build folder.
+
+From release 2.0 the change is made in metal alone. The base carries spare cells, which serve changes of function
+after its base-layer masks are made: a field of gate groups over the whole core, denser groups where this change
+lands, spare flops on existing clock leaves and in the scan chains, and tap buffers on the stored write-permission
+bits, which the base reads nowhere (Floorplan, section Spare cells). A spare has no function in the base: its
+inputs are tied low and its outputs are open. The ECO is a scripted stage on the base's routed database:
 
 #. The patched RTL is synthesized with the base's script and settings.
-#. ``flow/eco_match.py`` cuts both netlists at registers, macros and ports, which match by name, and proves by SAT
-   which nets of the new netlist equal (or are the inverse of) a net of the routed base. Only the cells between
-   those nets and the changed register inputs are copied, with an inverter where a match is inverted.
-#. ``flow/9_eco.tcl`` brings those cells in by name, places them beside the pins they connect to with every base
-   cell locked, sweeps the base gates that drive nothing afterwards, hangs each new register on the nearest clock leaf
-   net of its own clock source (the clock port or the clock gate that it has in the new netlist), and into the scan chain between two neighbouring flops, repairs setup and hold, routes the touched
-   nets incrementally, fills the rows and writes the final database. Extraction and the timing report follow as
-   for the base.
+#. ``flow/eco_match.py`` cuts both netlists at registers, macros and ports, which match by name, leaves the spare
+   cells out, and proves by SAT which nets of the new netlist equal (or are the inverse of) a net of the routed
+   base. The cells between those nets and the changed register inputs are copied and then mapped again, gate by
+   gate, onto the kinds of the spare groups.
+#. ``flow/9_eco.tcl`` gives each mapped gate a free spare of its kind and each new register a spare flop, nearest
+   the place that its nets pull it to and in order of the slack of the base nets that it reads, improves the choice
+   by the length of its wires, takes each base signal that a spare reads from the copy of it nearest the spare
+   (such as one net of a buffer tree), puts a spare buffer on each new net that spans more than 20 um, and rewires
+   them. No
+   cell is created, removed, resized or moved, and the old cone's dead gates stay where they are.
+#. ``flow/eco_route.tcl`` routes the changed nets on M2 to M4 in a session of its own, which holds every other net's
+   wiring as special wiring. A base net that gains pins keeps its wiring and gets a branch from the nearest point
+   where its vias land. ``flow/def_splice.py`` splices that wiring into the patched layout, and
+   ``flow/9_eco_final.tcl`` reads the database again from the spliced DEF before extraction, the views and the
+   checks.
 
-Clock tree, macros, pins, power grid and outline stay frozen. The ECO revision has its own sign-off configuration,
-``signoff/pcg_eco.toml``, with the same locked limits, a ``[frozen]`` table against the base's routed layout and
-its own goals of at most 150 cells added and 300 moved. The project's floorplan check compares its macros and
-supply shapes with the base.
+Clock tree, macros, pins, power grid, outline, the placement of every cell, the base layers and M5 to M7 with the
+vias above M4 stay frozen. The ECO revision has its own sign-off configuration, ``signoff/pcg_eco.toml``, with the
+same locked limits, a ``[frozen]`` table against the base's routed layout and its own goals of no cell added and
+none moved. The project's floorplan check compares its macros and supply shapes with the base.
 
 .. include:: units/pcg.rst
 .. include:: units/cfg_decoder.rst

@@ -336,6 +336,24 @@ reported, not judged.
 
 The sign-off's coverage check gave 99.4 % of lines and 98.2 % of branches over these runs on commit 6faa9cc.
 
+Spare cells in the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.0 the routed netlists hold 917 spare cells (Floorplan, section Spare cells), which the bench, run on
+the RTL, never sees. They are in every check that runs on the netlists after global placement:
+
+- the equivalence proof of the netlist of global placement against the RTL (``make equivalence``), which holds
+  the spares and their tie cells, and the sign-off's own equivalence of the routed netlist;
+- the four-state reset simulation of the routed netlist of each revision (``make fourstate-final`` and
+  ``make eco-fourstate-final``), beside those of the RTL and the synthesized netlist: spare inputs sit on tie
+  cells, so none carries an unknown into the design;
+- the scan shift simulation of the routed netlist, whose chains take the six spare flops (``make scan-shift``);
+- the floorplan and scan check, which holds every scan flop, spares among them, to its chain.
+
+In the ECO revision two spare flops stand for the new registers. The equivalence proof of its routed netlist against
+the patched RTL gives each of them its register's name in its own copy of the netlist, so that the checker pairs
+them by name (tools README, section Equivalence).
+
 Not checked
 -----------
 

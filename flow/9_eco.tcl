@@ -13,493 +13,650 @@ foreach corner {slow fast} {
 read_constraints
 check_reference
 run_hook after_load
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set ::trunk_nets [lmap net [get_nets {clk clk_trunk*}] {get_full_name $net}]
-run_hook after_clock_trunk
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 source $::env(ECO_PATCH)
 
-# places and sizes of the base, to count what the patch moves
-remove_fillers
+# places, sizes and wiring of the base, to count what the patch changes
 set base_cells [dict create]
 foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
-global_route -start_incremental
 
-# new cells and nets
-proc patch_net {ref} {
-  lassign $ref kind name
-  set net [[ord::get_db_block] findNet $name]
-  if {$kind eq "base"} {
-    if {$net eq "NULL"} {
-      error "the patch names base net $name, which the database lacks"
-    }
-  } elseif {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    lappend ::new_nets $name
-  } elseif {$name ni $::new_nets} {
-    error "new net $name is already in the base"
+# free spares of each kind: a gate whose inputs all hang on its group's tie net and whose output is open, a flop
+# whose data input does
+proc is_tie {net} {
+  expr {$net ne "NULL" && [string match spare_*_tie_lo [$net getName]]}
+}
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match *_tie [$inst getName]]} {
+    continue
   }
+  set master [[$inst getMaster] getName]
+  set open 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI} && ![is_tie [$iterm getNet]]} {
+      set open 0
+    }
+    if {[$iterm isOutputSignal] && $master ne $::env(SPARE_FLOP_CELL) && [$iterm getNet] ne "NULL"} {
+      set open 0
+    }
+  }
+  if {$open} {
+    dict lappend free $master $inst
+  }
+}
+dict for {master insts} $free {
+  puts "free spares: [llength $insts] $master"
+}
+
+# the patch's cells and the nets they name
+# A patch register takes a spare flop, whose output net already carries its scan link, so the patch's name for
+# that net stands for the spare's own.
+proc ref_name {ref} {
+  lindex $ref 1
+}
+set cells {}
+foreach row $eco_cells {
+  lassign $row name master kind connections
+  if {$kind eq "register"} {
+    set master $::env(SPARE_FLOP_CELL)
+  }
+  lappend cells [list $name $master $kind $connections]
+}
+
+# where each base net can be tapped: its driver, or for a net of many pins the pin nearest the place asked for
+proc net_place {net {near {}}} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend pins [list $x $y [$iterm isOutputSignal]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 1]
+  }
+  if {![llength $pins]} {
+    return {}
+  }
+  if {[llength $near]} {
+    lassign $near near_x near_y
+    set best [lindex $pins 0]
+    foreach pin $pins {
+      if {abs([lindex $pin 0] - $near_x) + abs([lindex $pin 1] - $near_y)
+          < abs([lindex $best 0] - $near_x) + abs([lindex $best 1] - $near_y)} {
+        set best $pin
+      }
+    }
+    return [lrange $best 0 1]
+  }
+  foreach pin $pins {
+    if {[lindex $pin 2]} {
+      return [lrange $pin 0 1]
+    }
+  }
+  return [lrange [lindex $pins 0] 0 1]
+}
+
+# A base signal may have other nets that carry it, such as the copies of a buffer tree (eco_alternatives of the
+# patch): it is tapped on the copy whose pin lies nearest the place asked for.
+if {![info exists eco_alternatives]} {
+  set eco_alternatives {}
+}
+proc copies_of {name} {
+  set names [list $name]
+  if {[dict exists $::eco_alternatives $name]} {
+    lappend names {*}[dict get $::eco_alternatives $name]
+  }
+  return $names
+}
+proc nearest_copy {name near} {
+  set best [list $name [net_place [$::block findNet $name] $near]]
+  if {![llength $near]} {
+    return $best
+  }
+  lassign $near near_x near_y
+  set best_distance ""
+  foreach copy [copies_of $name] {
+    set net [$::block findNet $copy]
+    if {$net eq "NULL"} {
+      error "the patch names base net $copy, which the database lacks"
+    }
+    set place [net_place $net $near]
+    if {![llength $place]} {
+      continue
+    }
+    set distance [expr {abs([lindex $place 0] - $near_x) + abs([lindex $place 1] - $near_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best [list $copy $place]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+proc base_place {name near} {
+  lindex [nearest_copy $name $near] 1
+}
+
+# setup slack of a base net at the slow corner, for the order in which gates choose their spares
+proc net_slack {net} {
+  set worst ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin]} {
+        set worst [get_property $pin slack_max]
+      }
+    }
+  }
+  if {$worst eq "" || $worst > 1e20} {
+    return 1e9
+  }
+  return $worst
+}
+
+# Each cell aims at the mean place of the nets it connects to: base nets where they are tapped, new nets where
+# their other cells aim and the registers that they feed stand. Ten rounds settle the new nets.
+set aims [dict create]
+set slacks [dict create]
+foreach cell $cells {
+  lassign $cell name master kind connections
+  set slack 1e9
+  foreach {pin ref} $connections {
+    if {[lindex $ref 0] eq "base"} {
+      set net [$block findNet [ref_name $ref]]
+      if {$net eq "NULL"} {
+        error "the patch names base net [ref_name $ref], which the database lacks"
+      }
+      set slack [expr {min($slack, [net_slack $net])}]
+    }
+  }
+  dict set slacks $name $slack
+}
+# the registers whose inputs the patch rewires pull the cells that drive them, and only those
+set rewired_places [dict create]
+foreach row $eco_rewires {
+  lassign $row name pin ref
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lindex $ref 0] eq "new"} {
+    lassign [[$inst findITerm $pin] getAvgXY] found x y
+    dict lappend rewired_places [ref_name $ref] [list $x $y]
+  }
+}
+for {set round 0} {$round < 10} {incr round} {
+  set new_places [dict create]
+  foreach cell $cells {
+    lassign $cell name master kind connections
+    foreach {pin ref} $connections {
+      if {[lindex $ref 0] eq "new" && [dict exists $aims $name]} {
+        dict lappend new_places [ref_name $ref] [dict get $aims $name]
+      }
+    }
+  }
+  foreach cell $cells {
+    lassign $cell name master kind connections
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set near [expr {[dict exists $aims $name] ? [dict get $aims $name] : {}}]
+    # a base signal with copies is taken near the mean of the cell's other connections, where there are any
+    set others {}
+    foreach {pin ref} $connections {
+      if {[lindex $ref 0] eq "base" && [llength [copies_of [ref_name $ref]]] == 1} {
+        lappend others [net_place [$block findNet [ref_name $ref]] $near]
+      } elseif {[lindex $ref 0] eq "new" && [dict exists $new_places [ref_name $ref]]} {
+        lappend others {*}[dict get $new_places [ref_name $ref]]
+      }
+      if {$pin in {Y QN} && [dict exists $rewired_places [ref_name $ref]]} {
+        lappend others {*}[dict get $rewired_places [ref_name $ref]]
+      }
+    }
+    set others [lsearch -all -inline -not -exact $others {}]
+    if {[llength $others]} {
+      set copy_near [list [expr {round([tcl::mathop::+ {*}[lmap place $others {lindex $place 0}]] / double([llength $others]))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap place $others {lindex $place 1}]] / double([llength $others]))}]]
+    } else {
+      set copy_near $near
+    }
+    foreach {pin ref} $connections {
+      set places {}
+      if {[lindex $ref 0] eq "base"} {
+        lappend places [base_place [ref_name $ref] [expr {[llength [copies_of [ref_name $ref]]] > 1 ? $copy_near : $near}]]
+      } elseif {[dict exists $new_places [ref_name $ref]]} {
+        set places [dict get $new_places [ref_name $ref]]
+      }
+      if {$pin in {Y QN} && [dict exists $rewired_places [ref_name $ref]]} {
+        lappend places {*}[dict get $rewired_places [ref_name $ref]]
+      }
+      foreach place $places {
+        if {[llength $place]} {
+          set sum_x [expr {$sum_x + [lindex $place 0]}]
+          set sum_y [expr {$sum_y + [lindex $place 1]}]
+          incr count
+        }
+      }
+    }
+    if {$count} {
+      dict set aims $name [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    }
+  }
+}
+foreach cell $cells {
+  if {![dict exists $aims [lindex $cell 0]]} {
+    error "patch cell [lindex $cell 0] connects to nothing placed"
+  }
+}
+
+# a bad case of the stage may take spares away here
+if {[info exists ::env(ECO_CASE)]} {
+  source $::env(ECO_CASE)
+}
+
+# the base must hold every dense region of the plan
+foreach {region patterns contents} $::env(SPARE_DENSE_REGIONS) {
+  set count 0
+  dict for {master insts} $free {
+    incr count [llength [lsearch -all -glob [lmap inst $insts {$inst getName}] spare_${region}_*]]
+  }
+  if {!$count} {
+    error "spare region $region of the plan has no free spare in the base"
+  }
+}
+
+# Spares are chosen in order of the slack of the base nets that a cell reads, the least first, each the free
+# spare of its kind nearest its aim, and none beyond the reach of the change.
+set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
+set order [lsort -real -index 1 [lmap cell $cells {list $cell [dict get $slacks [lindex $cell 0]]}]]
+set chosen [dict create]
+set used {}
+foreach entry $order {
+  lassign [lindex $entry 0] name master kind connections
+  lassign [dict get $aims $name] aim_x aim_y
+  set best ""
+  set best_distance ""
+  foreach inst [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
+    if {$inst in $used} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  # Spare flops stand only in the dense groups, so a register may reach twice as far for one.
+  set limit [expr {$master eq $::env(SPARE_FLOP_CELL) ? 2 * $reach : $reach}]
+  if {$best eq "" || $best_distance > $limit} {
+    set what [expr {$best eq "" ? "none is left" : [format "the nearest is %.1f um away" [expr {$best_distance / double($dbu)}]]}]
+    error [format "patch cell %s (%s) has no free spare within %.0f um of %.1f, %.1f um: %s" $name $master \
+      [expr {$limit / double($dbu)}] [expr {$aim_x / double($dbu)}] [expr {$aim_y / double($dbu)}] $what]
+  }
+  lappend used $best
+  dict set chosen $name [list $best $best_distance]
+}
+
+# Refinement: in rounds, each cell moves to the free spare of its kind, within reach of its aim, that makes the
+# wires of its nets shortest, as the half perimeter of their pins: the chosen spares, the rewired registers' pins
+# and, for a base net, its pin nearest the cell.
+set members [dict create]
+foreach cell $cells {
+  lassign $cell name master kind connections
+  foreach {pin ref} $connections {
+    if {[lindex $ref 0] eq "new"} {
+      dict lappend members [ref_name $ref] $name
+    }
+  }
+}
+proc place_of {inst} {
+  lassign [$inst getLocation] x y
+  list $x $y
+}
+proc wire_cost {name connections place} {
+  set cost 0
+  foreach {pin ref} $connections {
+    set points [list $place]
+    if {[lindex $ref 0] eq "base"} {
+      lappend points [base_place [ref_name $ref] $place]
+    } else {
+      foreach other [dict get $::members [ref_name $ref]] {
+        if {$other ne $name} {
+          lappend points [place_of [lindex [dict get $::chosen $other] 0]]
+        }
+      }
+      if {[dict exists $::rewired_places [ref_name $ref]]} {
+        lappend points {*}[dict get $::rewired_places [ref_name $ref]]
+      }
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    incr cost [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+      - [tcl::mathfunc::min {*}$ys]}]
+  }
+  return $cost
+}
+set total_before 0
+set total_after 0
+for {set round 0} {$round < 4} {incr round} {
+  set moves 0
+  foreach cell $cells {
+    lassign $cell name master kind connections
+    lassign [dict get $chosen $name] current
+    lassign [dict get $aims $name] aim_x aim_y
+    set limit [expr {$master eq $::env(SPARE_FLOP_CELL) ? 2 * $reach : $reach}]
+    set best $current
+    set best_cost [wire_cost $name $connections [place_of $current]]
+    if {$round == 0} {
+      incr total_before $best_cost
+    }
+    foreach inst [dict get $free $master] {
+      if {$inst in $used} {
+        continue
+      }
+      lassign [place_of $inst] x y
+      if {abs($x - $aim_x) + abs($y - $aim_y) > $limit} {
+        continue
+      }
+      set cost [wire_cost $name $connections [list $x $y]]
+      if {$cost < $best_cost} {
+        set best $inst
+        set best_cost $cost
+      }
+    }
+    if {$best ne $current} {
+      set used [lreplace $used [lsearch -exact $used $current] [lsearch -exact $used $current] $best]
+      lassign [place_of $best] x y
+      dict set chosen $name [list $best [expr {abs($x - $aim_x) + abs($y - $aim_y)}]]
+      incr moves
+    }
+  }
+  puts "refinement round $round: $moves cells moved to other spares"
+  if {!$moves} {
+    break
+  }
+}
+foreach cell $cells {
+  lassign $cell name master kind connections
+  incr total_after [wire_cost $name $connections [place_of [lindex [dict get $chosen $name] 0]]]
+}
+puts [format "patch wire length, as the sum over cells of their nets' half perimeters: %.1f um before refinement, %.1f um after" \
+  [expr {$total_before / double($dbu)}] [expr {$total_after / double($dbu)}]]
+
+# Buffering: a new net that a spare gate drives over more than 20 um of half perimeter takes a free spare buffer
+# of the larger size, the one nearest the gate within reach, which then drives the net while the gate drives the
+# buffer alone.
+set buffer_master [lindex [lsort -dictionary [lsearch -all -inline $::env(SPARE_GROUP_CELLS) BUF*]] end]
+set long_span [expr {round(20.0 * $dbu)}]
+set buffered {}
+foreach cell $cells {
+  lassign $cell name master kind connections
+  if {$kind ne "logic"} {
+    continue
+  }
+  foreach {pin ref} $connections {
+    if {$pin ne "Y" || [lindex $ref 0] ne "new"} {
+      continue
+    }
+    set points [list [place_of [lindex [dict get $chosen $name] 0]]]
+    foreach other [dict get $members [ref_name $ref]] {
+      if {$other ne $name} {
+        lappend points [place_of [lindex [dict get $chosen $other] 0]]
+      }
+    }
+    if {[dict exists $rewired_places [ref_name $ref]]} {
+      lappend points {*}[dict get $rewired_places [ref_name $ref]]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+      - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $long_span} {
+      lappend buffered [list $name [ref_name $ref] $span]
+    }
+  }
+}
+foreach entry $buffered {
+  lassign $entry driver net_name span
+  lassign [place_of [lindex [dict get $chosen $driver] 0]] driver_x driver_y
+  set best ""
+  foreach inst [dict get $free $buffer_master] {
+    if {$inst in $used} {
+      continue
+    }
+    lassign [place_of $inst] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > $reach} {
+    puts [format "net %s spans %.1f um, but no free %s stands within reach of its driver" $net_name \
+      [expr {$span / double($dbu)}] $buffer_master]
+    continue
+  }
+  set inner eco_buffered_$net_name
+  set index [lsearch -index 0 $cells $driver]
+  set driver_cell [lindex $cells $index]
+  set connections [lindex $driver_cell 3]
+  set connections [lreplace $connections [expr {[lsearch -exact $connections Y] + 1}] \
+    [expr {[lsearch -exact $connections Y] + 1}] [list new $inner]]
+  lset cells $index 3 $connections
+  set buffer_name buffer_$net_name
+  lappend cells [list $buffer_name $buffer_master logic [list A [list new $inner] Y [list new $net_name]]]
+  dict set aims $buffer_name [list $driver_x $driver_y]
+  dict set slacks $buffer_name 0
+  lappend used $best
+  dict set chosen $buffer_name [list $best $best_distance]
+  puts [format "net %s spans %.1f um: spare buffer %s drives it, %.1f um from its gate" $net_name \
+    [expr {$span / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# each base input of a chosen spare is taken from the copy of its signal nearest the spare
+set copies_taken 0
+for {set index 0} {$index < [llength $cells]} {incr index} {
+  lassign [lindex $cells $index] name master kind connections
+  set place [place_of [lindex [dict get $chosen $name] 0]]
+  set changed 0
+  foreach {pin ref} $connections {
+    if {[lindex $ref 0] eq "base" && $pin ni {Y QN}} {
+      set copy [lindex [nearest_copy [ref_name $ref] $place] 0]
+      if {$copy ne [ref_name $ref]} {
+        dict set connections $pin [list base $copy]
+        set changed 1
+        incr copies_taken
+      }
+    }
+  }
+  if {$changed} {
+    lset cells $index 3 $connections
+  }
+}
+puts "base inputs taken from another copy of their signal: $copies_taken"
+
+# rewiring
+# Every net whose pins change is listed for routing. Base nets that only gain pins keep their wiring, and the
+# router adds the branches to them.
+set touched [dict create]
+proc touch {net why} {
+  if {![dict exists $::touched [$net getName]]} {
+    dict set ::touched [$net getName] $why
+  }
+}
+set aliases [dict create]
+proc patch_net {ref} {
+  set name [ref_name $ref]
+  if {[dict exists $::aliases $name]} {
+    return [dict get $::aliases $name]
+  }
+  set net [$::block findNet $name]
+  if {[lindex $ref 0] eq "base"} {
+    touch $net gained
+    return $net
+  }
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  touch $net new
   return $net
 }
 
-set new_nets {}
-set new_cells {}
-set new_registers {}
-foreach row $eco_cells {
-  lassign $row name master kind connections
-  # new flops become scan flops, as the base's did
-  if {$kind eq "register"} {
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} {
-      error "register $name is a $master, which has no scan twin"
-    }
-    set master SDFHx${size}_ASAP7_75t_$vt
-  } else {
-    set name eco$name
+set new_pins [dict create]
+# The spares and their tie nets are dont_touch, which bars rewiring, so the flag is lifted for each move.
+proc move_pin {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old [expr {[is_tie $old] ? "tie" : "lost"}]
   }
-  if {[$block findInst $name] ne "NULL"} {
-    error "new cell $name is already in the base"
+  set inst [$iterm getInst]
+  set held [list $inst [$inst isDoNotTouch] $net [$net isDoNotTouch]]
+  if {$old ne "NULL"} {
+    lappend held $old [$old isDoNotTouch]
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  foreach {pin ref} $connections {
-    [$inst findITerm $pin] connect [patch_net $ref]
+  foreach {object flag} $held {
+    $object setDoNotTouch 0
   }
-  lappend new_cells $inst
-  if {$kind eq "register"} {
-    lappend new_registers $inst
+  $iterm disconnect
+  $iterm connect $net
+  foreach {object flag} $held {
+    $object setDoNotTouch $flag
   }
+  dict lappend ::new_pins [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# changed register inputs
-set old_nets {}
+set report_rows {}
+foreach cell $cells {
+  lassign $cell name master kind connections
+  if {$kind eq "register"} {
+    set inst [lindex [dict get $chosen $name] 0]
+    foreach {pin ref} $connections {
+      if {$pin eq "QN"} {
+        set net [[$inst findITerm QN] getNet]
+        dict set aliases [ref_name $ref] $net
+        touch $net gained
+      }
+    }
+  }
+}
+foreach cell $cells {
+  lassign $cell name master kind connections
+  lassign [dict get $chosen $name] inst distance
+  foreach {pin ref} $connections {
+    if {$kind eq "register" && $pin eq "QN"} {
+      continue
+    }
+    move_pin [$inst findITerm $pin] [patch_net $ref]
+  }
+  lassign [$inst getLocation] x y
+  lappend report_rows [format "  %-34s %-22s %-34s %8.2f %8.2f %7.1f" $name $master [$inst getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}]]
+}
 foreach row $eco_rewires {
   lassign $row name pin ref
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "register $name of the patch is not in the base"
   }
-  set iterm [$inst findITerm $pin]
-  if {[$iterm getNet] ne "NULL"} {
-    lappend old_nets [[$iterm getNet] getName]
-  }
-  $iterm disconnect
-  $iterm connect [patch_net $ref]
+  move_pin [$inst findITerm $pin] [patch_net $ref]
 }
-
-# sweep of the base gates that no longer drive anything
-proc has_loads {net} {
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set removed {}
-while {[llength $old_nets]} {
-  set net [$block findNet [lindex $old_nets 0]]
-  set old_nets [lrange $old_nets 1 end]
-  if {$net eq "NULL" || [$net isSpecial] || [has_loads $net]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] || [string match {fake*} [[$inst getMaster] getName]]
-        || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend old_nets [[$input getNet] getName]
-      }
-    }
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-  }
-  if {![llength [$net getITerms]]} {
-    odb::dbNet_destroy $net
-  }
-}
-
-# Every other cell is locked while the patch is placed, legalized and repaired, so that only new and resized
-# cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# Each new cell starts at the mean place of the nets it connects to, cells on new nets only once their
-# neighbours have a place. Nets of many pins, such as the reset, are left out where the cell has others.
-proc pin_center {inst {most_pins 40}} {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $most_pins} {
-      continue
-    }
-    set net_x 0.0
-    set net_y 0.0
-    set pins 0
-    foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst || ![[$other getInst] isPlaced]} {
-        continue
-      }
-      lassign [$other getAvgXY] found x y
-      if {$found} {
-        set net_x [expr {$net_x + $x}]
-        set net_y [expr {$net_y + $y}]
-        incr pins
-      }
-    }
-    if {$pins} {
-      set sum_x [expr {$sum_x + $net_x / $pins}]
-      set sum_y [expr {$sum_y + $net_y / $pins}]
-      incr count
-    }
-  }
-  if {!$count && $most_pins < 1000000} {
-    return [pin_center $inst 1000000]
-  }
-  if {!$count} {
-    return {}
-  }
-  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
-}
-
-set unplaced $new_cells
-for {set round 0} {$round < 10 && [llength $unplaced]} {incr round} {
-  set places {}
-  foreach inst $unplaced {
-    lappend places $inst [pin_center $inst]
-  }
-  set unplaced {}
-  foreach {inst place} $places {
-    if {$place eq ""} {
-      lappend unplaced $inst
-      continue
-    }
-    $inst setLocation {*}$place
-    $inst setPlacementStatus PLACED
-  }
-}
-if {[llength $unplaced]} {
-  error "[llength $unplaced] new cells connect to nothing placed"
-}
-detailed_placement
-
-# clock domain of a clock net: the port behind its buffers, or the clock gate it comes from
-proc clock_source {net} {
-  if {[info exists ::clock_sources($net)]} {
-    return $::clock_sources($net)
-  }
-  set found ""
-  foreach bterm [$net getBTerms] {
-    set found [$bterm getName]
-  }
-  foreach iterm [$net getITerms] {
-    if {$found ne "" || ![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set found [$inst getName]
-    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-      set found [clock_source [[$inst findITerm A] getNet]]
-    }
-  }
-  set ::clock_sources($net) $found
-  return $found
-}
-
-proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-
-# chain of a scan flop, traced back through the flops ahead of it to its scan_in port
-proc chain_of {inst} {
-  for {set step 0} {$step < 100000} {incr step} {
-    set net [[$inst findITerm SI] getNet]
-    while {1} {
-      foreach bterm [$net getBTerms] {
-        if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
-          return $index
-        }
-      }
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq ""} {
-        error "the scan path ahead of [$inst getName] has no driver"
-      }
-      set inst [$driver getInst]
-      if {[string match SDF* [[$inst getMaster] getName]]} {
-        break
-      }
-      set net [[$inst findITerm A] getNet]
-    }
-  }
-  error "no scan_in port ahead of [$inst getName]"
-}
-
-# chain lengths of the base
-set chain_lengths [dict create]
-set base_chains [open $::env(ECO_BASE_REPORTS)/scan_chains.rpt]
-while {[gets $base_chains line] >= 0} {
-  if {[regexp {^(\d+)\s+(\S+)\s+(\d+)\s} $line -> index clock flops]} {
-    dict set chain_lengths $index [list $clock $flops]
-  }
-}
-close $base_chains
-
-# New flops take the clock leaf net and the scan enable net of the nearest register on the same clock. Each goes
-# into the chain just ahead of the nearest register that sits in one of the shortest chains of its clock, so
-# that the chains stay within one flop of each other.
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && $inst ni $new_registers} {
-    lappend scan_flops $inst
-  }
-}
-set inserted [dict create]
-set chain_heads [dict create]
+set register_map {}
 foreach row $eco_clocks {
   lassign $row name pin source
-  set inst [$block findInst $name]
-  set shortest ""
-  dict for {index entry} $chain_lengths {
-    lassign $entry clock flops
-    if {$clock eq $source && ($shortest eq "" || $flops < $shortest)} {
-      set shortest $flops
-    }
+  set inst [lindex [dict get $chosen $name] 0]
+  lappend register_map "[$inst getName] $name"
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || [string match spare_* [$clock_net getName]]} {
+    error "spare flop [$inst getName] for $name hangs on no clock leaf"
   }
-  set near {}
-  foreach other $scan_flops {
-    if {[clock_source [[$other findITerm CLK] getNet]] eq $source} {
-      lappend near [list [distance $inst $other] $other]
-    }
-  }
-  set near [lsort -real -index 0 $near]
-  set best [lindex $near 0 1]
-  set best_chained ""
-  foreach entry $near {
-    set other [lindex $entry 1]
-    if {[lindex [dict get $chain_lengths [chain_of $other]] 1] == $shortest} {
-      set best_chained $other
-      break
-    }
-  }
-  if {$best eq "" || $best_chained eq ""} {
-    error "no register of clock $source for $name"
-  }
-  [$inst findITerm $pin] connect [[$best findITerm CLK] getNet]
-  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
-  set best $best_chained
-  set next_in [$best findITerm SI]
-  set ahead [$next_in getNet]
-  $next_in disconnect
-  [$inst findITerm SI] connect $ahead
-  $next_in connect [[$inst findITerm QN] getNet]
-  set chain [chain_of $inst]
-  dict incr inserted $chain
-  dict set chain_lengths $chain [list $source [expr {[lindex [dict get $chain_lengths $chain] 1] + 1}]]
-  dict set chain_heads [$best getName] $name
-  puts "register $name on [[[$inst findITerm CLK] getNet] getName], in chain $chain ahead of [$best getName]"
+  puts "register $name is spare flop [$inst getName] on clock leaf [$clock_net getName]"
 }
-foreach inst $new_registers {
-  foreach pin {CLK SE SI D QN} {
-    if {[[$inst findITerm $pin] getNet] eq "NULL"} {
-      error "new register [$inst getName] has no net on $pin"
-    }
+
+# Nets that lost pins, and new ones, are routed anew, so their old wiring goes; one left with a single pin is
+# not routed. A net that gained pins keeps its wiring and gets branches to them.
+set kept {}
+set routed {}
+dict for {name why} $touched {
+  set net [$block findNet $name]
+  if {$why eq "gained" && [$net getWire] ne "NULL"} {
+    lappend kept [list $name {*}[dict get $new_pins $name]]
+    lappend routed $name
+    continue
+  }
+  if {$why eq "gained"} {
+    set why "gained, unrouted in the base"
+    dict set touched $name $why
+  }
+  if {$why eq "lost" && [dict exists $new_pins $name]} {
+    error "net $name both lost and gained pins"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[$net getITermCount] + [$net getBTermCount] > 1} {
+    lappend routed $name
+  } else {
+    dict set touched $name "$why, left unrouted with one pin"
   }
 }
 
-# scan chain report for the shift simulation, with the new flops counted
-set base_chains [open $::env(ECO_BASE_REPORTS)/scan_chains.rpt]
-set chains [open $reports_dir/scan_chains.rpt w]
-while {[gets $base_chains line] >= 0} {
-  if {[regexp {^\d+\s} $line]} {
-    lassign [regexp -inline -all {\S+} $line] index clock flops first last
-    if {[dict exists $inserted $index]} {
-      incr flops [dict get $inserted $index]
-      if {[dict exists $chain_heads $first]} {
-        set first [dict get $chain_heads $first]
-      }
-      set line [format "%-6d %-8s %7d  %-50s %s" $index $clock $flops $first $last]
-    }
-  }
-  puts $chains $line
-}
-close $base_chains
-close $chains
-
-# The repair may change only the new cells, the drivers of the nets they read, and those nets; all else is
-# held with dont_touch for the repair and released after it.
-set region_nets [dict create]
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [clock_source $net] eq ""} {
-      dict set region_nets [$net getName] $net
-    }
-  }
-}
-set region_cells [dict create]
-foreach inst $new_cells {
-  dict set region_cells [$inst getName] 1
-}
-dict for {name net} $region_nets {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set region_cells [[$iterm getInst] getName] 1
-    }
-  }
-}
-set held {}
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch] && ![dict exists $region_cells [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isDoNotTouch] && ![dict exists $region_nets [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-puts "repair region: [dict size $region_cells] cells, [dict size $region_nets] nets"
-
-# timing on global routes, setup at the slow corner and hold at the fast one
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_stage_timing $reports_dir/9_eco_unrepaired.rpt
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp -setup_margin $::env(GRT_SETUP_SLACK_MARGIN)
-repair_hold
-foreach object $held {
-  $object setDoNotTouch 0
-}
-
-# resized cells may move in legalization, the rest stays locked
-foreach inst $locked {
-  set name [$inst getName]
-  if {[lindex [dict get $base_cells $name] 2] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# what the patch changed against the base
+# what the patch changed against the base: no cell may be added, removed, moved or resized
 set added {}
 set moved {}
 set resized {}
-set touched_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $base_cells $name]} {
     lappend added $name
-  } else {
-    lassign [dict get $base_cells $name] x y master
-    if {[list {*}[$inst getLocation]] ne [list $x $y]} {
-      lappend moved $name
-    } elseif {$master ne [[$inst getMaster] getName]} {
-      lappend resized $name
-    } else {
-      continue
-    }
+    continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched_nets [$net getName] $net
-    }
+  lassign [dict get $base_cells $name] x y master
+  if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+    lappend moved $name
+  } elseif {$master ne [[$inst getMaster] getName]} {
+    lappend resized $name
   }
 }
-dict for {name net} $region_nets {
-  if {[$block findNet $name] ne "NULL"} {
-    dict set touched_nets $name $net
-  }
+set removed [expr {[dict size $base_cells] - ([llength [$block getInsts]] - [llength $added])}]
+if {[llength $added] || [llength $moved] || [llength $resized] || $removed} {
+  error "the patch added [llength $added], removed $removed, moved [llength $moved] and resized [llength $resized] cells"
 }
 
-# the touched nets are routed again
-dict for {name net} $touched_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $reports_dir/9_eco_drc.rpt \
-  -verbose 1
-check_antennas -report_file $reports_dir/9_eco_antenna.rpt
+set file [open $reports_dir/9_eco_nets.txt w]
+puts $file [join [lsort $routed] \n]
+close $file
+# the spare flop that stands for each register of the patch, for the equivalence proof's pairing by name
+set file [open $reports_dir/9_eco_registers.txt w]
+puts $file [join $register_map \n]
+close $file
+set file [open $reports_dir/9_eco_kept.txt w]
+puts $file [join [lsort -index 0 $kept] \n]
+close $file
 
-# fill every row
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set faults [expr {[check_macros] + [check_supplies]}]
-if {$faults} {
-  error "$faults faults in macros or supplies"
+set report [open $reports_dir/9_eco_spares.rpt w]
+puts $report [format "  %-34s %-22s %-34s %8s %8s %7s" "patch cell" kind spare x_um y_um aim_um]
+puts $report [join $report_rows \n]
+puts $report "\nnets to route: [llength $routed]"
+set reasons [dict create]
+dict for {name reason} $touched {
+  dict lappend reasons $reason $name
 }
-
-set report [open $reports_dir/9_eco.rpt w]
-foreach {label names} [list added $added removed $removed moved $moved resized $resized] {
-  puts $report [format "%-12s %5d" "cells $label" [llength $names]]
+dict for {reason names} $reasons {
+  puts $report [format "  %-36s %4d" $reason [llength $names]]
 }
-puts $report [format "%-12s %5d" "nets routed" [dict size $touched_nets]]
-foreach {label names} [list added $added removed $removed moved $moved resized $resized] {
-  puts $report "\ncells $label"
+dict for {reason names} $reasons {
+  puts $report "\n$reason"
   foreach name [lsort $names] {
     puts $report "  $name"
   }
 }
 close $report
 
-# the routed database, before extraction
-set physical [list $::env(TAP_CELL_NAME) {*}$::env(FILL_CELLS)]
-write_db $results_dir/final.odb
-write_def $results_dir/final.def
-write_verilog -remove_cells $physical $results_dir/final.v
-write_sdc $results_dir/final.sdc
+# The spare flops are in the base's chains already, so the chains stay as they are.
+file copy -force $::env(ECO_BASE_REPORTS)/scan_chains.rpt $reports_dir/scan_chains.rpt
 
-# what the stream-out merges
-set listing [open $results_dir/final_stream.txt w]
-puts $listing "lyt $::env(KLAYOUT_TECH_FILE)"
-foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  puts $listing "lef $lef"
-}
-foreach gds $::env(GDS_FILES) {
-  puts $listing "gds $gds"
-}
-foreach pattern $::env(GDS_ALLOW_EMPTY) {
-  puts $listing "empty $pattern"
-}
-close $listing
+write_def $results_dir/9_eco_patched.def

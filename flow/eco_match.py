@@ -5,8 +5,12 @@ the first nets that the routed netlist already has.
 usage: eco_match.py BASE.v NEW.v WORK_DIR
 
 Both netlists are cut at registers, macros and ports, which match by name. ABC's SAT sweep (dump_equiv) proves
-which nets of the two are equal or opposite, and a sink that it leaves open gets a SAT call of its own. The patch
-goes to WORK_DIR/patch.tcl and a report to WORK_DIR/match.rpt.
+which nets of the two are equal or opposite, and a sink that it leaves open gets a SAT call of its own. The
+spare cells of the base (names starting spare_) take no part in the match. The copied logic is then mapped
+again by ABC onto the kinds of the spare gate groups, so that each gate can be a spare. Where a base net that
+the patch reads has other base nets equal to it (the copies of a buffer tree, say), the patch lists them, and the
+layout stage taps the copy nearest each spare. The patch goes to
+WORK_DIR/patch.tcl and a report to WORK_DIR/match.rpt.
 """
 import gzip
 import os
@@ -20,6 +24,7 @@ ABC = os.environ.get("ABC", "yosys-abc")
 SAT_SOLVER = os.environ.get("SAT_SOLVER", "yices-sat")
 INVERTER = "INVx1_ASAP7_75t_R"
 HELD_LOW = {"scan_en"}
+SPARE_PREFIX = "spare_"
 INSERTED_PORTS = ("scan_out[",)
 
 
@@ -246,10 +251,11 @@ def expression_bits(module, parts):
 class Netlist:
     """A flat netlist: cells with pin-to-net maps, ports, and the driver of each net."""
 
-    def __init__(self, path, top, library):
+    def __init__(self, path, top, library, exclude=None):
         modules = read_verilog(path)
         self.library = library
         self.cells = {}
+        self.excluded = []
         self.inputs = []
         self.outputs = []
         top_module = modules[top]
@@ -258,6 +264,10 @@ class Netlist:
             bits = expression_bits(top_module, [port])
             (self.inputs if direction == "input" else self.outputs).extend(bits)
         self.flatten(modules, top_module, "", {})
+        if exclude:
+            self.excluded = sorted(name for name in self.cells if name.startswith(exclude))
+            for name in self.excluded:
+                del self.cells[name]
         self.driver = {}
         self.loads = defaultdict(list)
         for name, (master, pins) in self.cells.items():
@@ -553,6 +563,128 @@ def liberty_files():
     return result.stdout.split()
 
 
+def spare_kinds():
+    """The gate kinds that the patch may use, with their Liberty files, from the flow's settings."""
+    settings = os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.tcl")
+    script = (f"source {{{settings}}}\nputs [join $::env(SPARE_MAP_CELLS)]\n"
+              f"puts [join $::env(LIB_FILES)]\n")
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    lines = result.stdout.splitlines()
+    if result.returncode or len(lines) < 2 or not lines[0].split():
+        sys.exit(f"no spare kinds from {settings}: {result.stderr[-300:]}")
+    return lines[0].split(), lines[1].split()
+
+
+def spare_liberty(kinds, paths, out):
+    """A Liberty file of the spare kinds alone, cut from the kit's slow corner, for ABC's mapper."""
+    blocks = {}
+    header = None
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        starts = [match.start() for match in re.finditer(r"^\s*cell\s*\(", text, flags=re.M)]
+        if header is None and starts:
+            header = text[:starts[0]]
+        for start in starts:
+            name = re.match(r"\s*cell\s*\(\s*\"?([^\")]+)", text[start:]).group(1)
+            if name not in kinds or name in blocks:
+                continue
+            depth = 0
+            position = text.index("{", start)
+            while True:
+                if text[position] == "{":
+                    depth += 1
+                elif text[position] == "}":
+                    depth -= 1
+                    if not depth:
+                        break
+                position += 1
+            blocks[name] = text[start:position + 1]
+    missing = [kind for kind in kinds if kind not in blocks]
+    if missing or header is None:
+        sys.exit(f"spare kinds without a Liberty cell: {missing}")
+    with open(out, "w") as handle:
+        handle.write(header + "\n".join(blocks[kind] for kind in kinds) + "\n}\n")
+
+
+def map_to_spares(logic, external, functions, library, work):
+    """The copied gates mapped again by ABC onto the spare kinds: the same function of the same base nets at
+    each net that the registers and the rewired pins read."""
+    kinds, paths = spare_kinds()
+    spare_liberty(kinds, paths, f"{work}/spares.lib")
+    names = {}
+
+    def node(ref):
+        if ref not in names:
+            names[ref] = f"n{len(names)}"
+        return names[ref]
+
+    outputs = set()
+    inputs = set()
+    lines = []
+    for name, master, connections in logic:
+        for pin, direction, ref in connections:
+            if direction != "output":
+                continue
+            function, pins = functions[master][pin]
+            refs = {p: r for p, d, r in connections if d == "input"}
+            ins = [node(refs[p]) for p in pins]
+            outputs.add(ref)
+            table = [format(row, f"0{len(pins)}b")[::-1]
+                     for row in range(1 << len(pins))
+                     if function({p: (row >> i) & 1 for i, p in enumerate(pins)}, 1) & 1]
+            lines.append(f".names {' '.join(ins)} {node(ref)}")
+            lines.extend(f"{row} 1" for row in table)
+            inputs.update(refs[p] for p in pins)
+    primary = sorted(inputs - outputs)
+    if not external <= outputs | inputs:
+        sys.exit(f"the patch reads nets that no copied gate drives: {sorted(external - outputs - inputs)[:3]}")
+    with open(f"{work}/patch.blif", "w") as handle:
+        handle.write(".model patch\n")
+        handle.write(f".inputs {' '.join(node(ref) for ref in primary)}\n")
+        # Every copied gate's output stays an output, so that each gate is mapped on its own and the patch keeps
+        # the structure that synthesis gave it for the arrivals of its inputs.
+        handle.write(f".outputs {' '.join(node(ref) for ref in sorted(outputs))}\n")
+        handle.write("\n".join(lines) + "\n.end\n")
+
+    script = (f"read_lib -w {work}/spares.lib; read_blif {work}/patch.blif; strash; dch; map; "
+              f"write_blif {work}/patch_mapped.blif; print_gates")
+    result = subprocess.run([ABC, "-c", script], capture_output=True, text=True)
+    with open(f"{work}/abc_map.log", "w") as log:
+        log.write(result.stdout + result.stderr)
+    if result.returncode or not os.path.exists(f"{work}/patch_mapped.blif"):
+        sys.exit(f"{ABC} could not map the patch onto the spare kinds: {result.stdout[-400:]}")
+
+    refs = {value: key for key, value in names.items()}
+    mapped = []
+    with open(f"{work}/patch_mapped.blif") as handle:
+        text = handle.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == ".names":
+            sys.exit(f"ABC left logic outside the spare kinds: {line}")
+        if words[0] != ".gate":
+            continue
+        master = words[1]
+        if master not in kinds:
+            sys.exit(f"ABC used {master}, which is no spare kind")
+        connections = []
+        for pair in words[2:]:
+            pin, net = pair.split("=")
+            direction = "output" if library[master]["pins"][pin]["direction"] == "output" else "input"
+            ref = refs.get(net)
+            if ref is None:
+                ref = f"new {tcl('eco_map_' + net)}"
+            connections.append((pin, direction, ref))
+        mapped.append((f"spare_map_{len(mapped)}", master, connections))
+    if not mapped:
+        sys.exit("ABC mapped the patch onto no gate")
+    return mapped
+
+
 def tcl(word):
     return "{" + word + "}"
 
@@ -565,7 +697,7 @@ def main():
         functions[master] = {pin: compile_function(info["function"])
                              for pin, info in cell["pins"].items()
                              if info["direction"] == "output" and info["function"]}
-    base = Netlist(base_path, "pcg", library)
+    base = Netlist(base_path, "pcg", library, SPARE_PREFIX)
     new = Netlist(new_path, "pcg", library)
     prover = Prover(base, new, functions)
     equal = equivalences(base, new, functions, prover, work)
@@ -608,6 +740,7 @@ def main():
     matched = {}
     inverted = {}
     copied = {}
+    alternatives = defaultdict(set)
 
     def base_cut_net(net):
         name, pin = new.driver[net]
@@ -640,6 +773,10 @@ def main():
         if candidates:
             other, flip = candidates[0]
             (inverted if flip else matched)[net] = other
+            # The other base nets of the same polarity carry the same signal elsewhere, such as the copies of a
+            # buffer tree: the layout stage may tap whichever copy lies nearest the spare.
+            alternatives[other].update(candidate for candidate, candidate_flip in candidates[1:]
+                                       if candidate_flip == flip and not candidate.startswith(SPARE_PREFIX))
             return
         copied[net] = name
         master, pins = new.cells[name]
@@ -671,6 +808,7 @@ def main():
 
     cell_rows = []
     clock_rows = []
+    logic = []
     for name in new_cells:
         master, pins = new.cells[name]
         connections = []
@@ -679,20 +817,39 @@ def main():
             if info and info["clock"]:
                 clock_rows.append(f"  {{{tcl(name)} {pin} {tcl(cut_key(new, net)[0])}}}")
             elif new.direction(master, pin) == "output":
-                connections.append(f"{pin} {{new {tcl('eco_' + net)}}}")
+                connections.append((pin, "output", f"new {tcl('eco_' + net)}"))
             else:
-                connections.append(f"{pin} {{{net_ref(net)}}}")
-        kind = "register" if library[master]["sequential"] else "logic"
-        cell_rows.append(f"  {{{tcl(name)} {master} {kind} {{{' '.join(connections)}}}}}")
+                connections.append((pin, "input", net_ref(net)))
+        if library[master]["sequential"]:
+            text = " ".join(f"{pin} {{{ref}}}" for pin, _, ref in connections)
+            cell_rows.append(f"  {{{tcl(name)} {master} register {{{text}}}}}")
+        else:
+            logic.append((name, master, connections))
     for net, base_net in sorted(inverted.items()):
-        cell_rows.append(f"  {{{tcl(net + '_inv')} {INVERTER} logic "
-                         f"{{A {{base {tcl(base_net)}}} Y {{new {tcl('eco_' + net + '_n')}}}}}}}")
-    rewires = [f"  {{{tcl(name)} {pin} {{{net_ref(new_sinks[(name, pin)])}}}}}"
-               for name, pin in changed if name not in new_cuts]
+        logic.append((net + "_inv", INVERTER, [("A", "input", f"base {tcl(base_net)}"),
+                                              ("Y", "output", f"new {tcl('eco_' + net + '_n')}")]))
+    rewires = [(name, pin, net_ref(new_sinks[(name, pin)])) for name, pin in changed if name not in new_cuts]
+    external = {ref for _, _, ref in rewires}
+    for name in new_cells:
+        master, pins = new.cells[name]
+        if library[master]["sequential"]:
+            external.update(net_ref(net) for pin, net in pins.items()
+                            if new.direction(master, pin) == "input" and not library[master]["pins"][pin]["clock"])
+    external = {ref for ref in external if ref.startswith("new ")}
+    copied_kinds = sorted(master for _, master, _ in logic)
+    mapped = map_to_spares(logic, external, functions, library, work)
+    for name, master, connections in mapped:
+        text = " ".join(f"{pin} {{{ref}}}" for pin, _, ref in connections)
+        cell_rows.append(f"  {{{tcl(name)} {master} logic {{{text}}}}}")
+    rewires = [f"  {{{tcl(name)} {pin} {{{ref}}}}}" for name, pin, ref in rewires]
 
     with open(f"{work}/patch.tcl", "w") as handle:
         handle.write("# generated by flow/eco_match.py from the base's routed netlist and the new synthesized one\n")
-        for variable, rows in (("eco_cells", cell_rows), ("eco_clocks", clock_rows), ("eco_rewires", rewires)):
+        used = {net for net in list(matched.values()) + list(inverted.values())}
+        alternative_rows = [f"  {tcl(net)} {{{' '.join(tcl(other) for other in sorted(alternatives[net]))}}}"
+                            for net in sorted(used) if alternatives.get(net)]
+        for variable, rows in (("eco_cells", cell_rows), ("eco_clocks", clock_rows), ("eco_rewires", rewires),
+                               ("eco_alternatives", alternative_rows)):
             handle.write(f"set {variable} {{\n" + "".join(row + "\n" for row in rows) + "}\n")
 
     with open(f"{work}/match.rpt", "w") as report:
@@ -704,8 +861,13 @@ def main():
             ("changed sinks", len(changed)),
             ("nets matched", len(matched)),
             ("nets matched inverted", len(inverted)),
+            ("other equal base nets", sum(len(alternatives[net]) for net in
+                                                  set(matched.values()) | set(inverted.values()))),
             ("cells copied", len(new_cells)),
             ("inverters added", len(inverted)),
+            ("base spare cells left out", len(base.excluded)),
+            ("gates before mapping", len(logic)),
+            ("gates on spare kinds", len(mapped)),
         ]
         report.writelines(f"{label:28s}{value}\n" for label, value in rows)
         report.write("\nchanged sinks\n")
@@ -715,8 +877,17 @@ def main():
         report.writelines(f"  {net} = !{base_net}\n" for net, base_net in sorted(inverted.items()))
         report.write("\ncopied cells\n")
         report.writelines(f"  {name} {new.cells[name][0]}\n" for name in new_cells)
+        report.write("\ngates by kind, before and after mapping onto the spare kinds\n")
+        before = defaultdict(int)
+        after = defaultdict(int)
+        for master in copied_kinds:
+            before[master] += 1
+        for _, master, _ in mapped:
+            after[master] += 1
+        for master in sorted(set(before) | set(after)):
+            report.write(f"  {master:28s}{before[master]:5d}{after[master]:5d}\n")
     print(f"{len(changed)} changed sinks, {len(matched)} nets matched, {len(inverted)} inverted, "
-          f"{len(new_cells)} cells copied, {by_sat} sinks by SAT")
+          f"{len(new_cells)} cells copied, {by_sat} sinks by SAT, {len(mapped)} gates on spare kinds")
 
 
 if __name__ == "__main__":
