@@ -104,7 +104,7 @@ proc net_place {net {near {}}} {
 }
 
 # A base signal may have other nets that carry it, such as the copies of a buffer tree (eco_alternatives of the
-# patch): it is tapped on the copy whose pin lies nearest the place asked for.
+# patch): it is tapped on the copy that reaches the place asked for first, by arrival and distance.
 if {![info exists eco_alternatives]} {
   set eco_alternatives {}
 }
@@ -115,13 +115,40 @@ proc copies_of {name} {
   }
   return $names
 }
+# The copies of a buffer tree differ in arrival as well as in place: the latest copy of the hit signal came
+# 125 ps after its first. A copy is judged by its driver's latest arrival at the slow corner plus the wire to the
+# spare, priced at wire_ps_per_um (the spare buffers' long nets took about 1 ps a micron on M2 to M4, short taps
+# less).
+set wire_ps_per_um 0.5
+set copy_arrivals [dict create]
+proc copy_arrival {net} {
+  set name [$net getName]
+  if {![dict exists $::copy_arrivals $name]} {
+    set arrival 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin]} {
+          foreach property {arrival_max_rise arrival_max_fall} {
+            set value [get_property $pin $property]
+            if {$value ne "" && $value < 1e20} {
+              set arrival [expr {max($arrival, $value)}]
+            }
+          }
+        }
+      }
+    }
+    dict set ::copy_arrivals $name $arrival
+  }
+  dict get $::copy_arrivals $name
+}
 proc nearest_copy {name near} {
   set best [list $name [net_place [$::block findNet $name] $near]]
-  if {![llength $near]} {
+  if {![llength $near] || [llength [copies_of $name]] == 1} {
     return $best
   }
   lassign $near near_x near_y
-  set best_distance ""
+  set best_cost ""
   foreach copy [copies_of $name] {
     set net [$::block findNet $copy]
     if {$net eq "NULL"} {
@@ -132,9 +159,10 @@ proc nearest_copy {name near} {
       continue
     }
     set distance [expr {abs([lindex $place 0] - $near_x) + abs([lindex $place 1] - $near_y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
+    set cost [expr {[copy_arrival $net] + $::wire_ps_per_um * $distance / double($::dbu)}]
+    if {$best_cost eq "" || $cost < $best_cost} {
       set best [list $copy $place]
-      set best_distance $distance
+      set best_cost $cost
     }
   }
   return $best
