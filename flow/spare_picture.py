@@ -46,9 +46,9 @@ die = [int(value) for value in die.groups()]
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 
 # spares by region
-regions = ["field", "hit", "status", "descriptor", "tap"]
-dense = ["hit", "status", "descriptor"]
-spare_name = re.compile(r"spare_(field|hit|status|descriptor)_(\d+)_(?:tie|[a-z0-9]+_\d+)$|spare_(tap)_\S+$")
+regions = ["field", "hit", "status", "read", "descriptor", "tap"]
+dense = ["hit", "status", "read", "descriptor"]
+spare_name = re.compile(r"spare_(field|hit|status|read|descriptor)_(\d+)_(?:tie|[a-z0-9]+_\d+)$|spare_(tap)_\S+$")
 
 layout = db.Layout()
 layout.dbu = 1.0 / units
@@ -150,6 +150,7 @@ styles = {
     "field": ("#009e73", 2, True),
     "hit": ("#e69f00", 2, True),
     "status": ("#cc3399", 2, True),
+    "read": ("#56b4e9", 2, True),
     "descriptor": ("#0072b2", 2, True),
     "tap": ("#d55e00", 2, True),
     "ring": ("#000000", 3, False),
