@@ -11,8 +11,9 @@ MARKER = "model_margin.py:"
 
 # The early clock-to-output arcs are read at the lumped load of the model's pin and the top's net, where flat
 # timing sees the routed net behind the output buffer. They came out up to 3.0 ps late at SS (1.9 TT, 1.4 FF)
-# against flat timing, which reads hold at the top's registers too well. They are written 4 ps earlier.
-EARLY_OUTPUT_MARGIN = 4.0
+# against flat timing on release 1.2's layout, and up to 5.1 ps late at SS on release 2.0's (cfg_out_data[30]),
+# which reads hold at the top's registers too well. They are written 6 ps earlier.
+EARLY_OUTPUT_MARGIN = 6.0
 
 # The top bounds the release of each reset from its pin with the clock latency ignored, while the model's
 # setup arc counts from the clock edge at the internal registers. The clock's maximum tree delay is added, so
