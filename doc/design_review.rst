@@ -369,7 +369,7 @@ row whose run does not exist yet or fails is marked as a miss.
      - ``flow/eco_match.py`` leaves the ``spare_*`` cells out of its register check, cut points and equivalence
        classes. ``flow/9_eco.tcl`` assigns the patch to free spares, leaves dead gates and fill in place, repairs
        only by rewiring spare buffers, and stops if any cell is added, removed, moved or resized.
-     - ECO stage in runs r25 and r26 (0 added, moved, resized); bad cases ``tests/cases/eco_no_hit_groups.tcl`` and
+     - ECO stage in run r25 (0 added, moved, resized), and run r27; bad cases ``tests/cases/eco_no_hit_groups.tcl`` and
        ``tests/cases/eco_spares_beyond_reach.tcl``; sign-off ``frozen`` and goals of ``pcg_eco``
    * - T2
      - The dense groups were to be sized from release 1.0's patch (13 gates, 4 inverters, 2 flops), but the patch on
@@ -407,7 +407,7 @@ row whose run does not exist yet or fails is marked as a miss.
        M4 alone, and spliced into the patched DEF (``flow/eco_route.tcl``, ``flow/def_splice.py``). The database is
        read again from the spliced DEF (``flow/9_eco_final.tcl``) before extraction, views, checks and pictures.
        ``layers`` is frozen from the start.
-     - sign-off ``frozen`` of ``pcg_eco`` with ``placement``, ``base_layers`` and ``layers`` (run r26)
+     - sign-off ``frozen`` of ``pcg_eco`` with ``placement``, ``base_layers`` and ``layers`` (run r25, partial; run r27)
    * - U1
      - The spare plan: which kinds, how many and where, so that a change lands within reach anywhere and densely
        where it is known.
@@ -428,22 +428,23 @@ row whose run does not exist yet or fails is marked as a miss.
        by distance and slack, with setup repaired by spare buffers alone.
      - high
      - Mapping onto the spare kinds, assignment by slack order, wire-length refinement, spare ``BUFx4`` on new nets
-       over 20 um, the nearest copy of a buffered base signal, and a dense group with two flops at the end of the
+       over 20 um, the copy of a buffered base signal that reaches the spare first, and a dense group with two flops
+       at the end of the
        fault event's cone. Three earlier attempts missed setup by 55 to 124 ps.
-     - ECO stage and sign-off of ``pcg_eco`` (runs r25 and r26)
+     - ECO stage and partial sign-off of ``pcg_eco`` (run r25: setup +17.4 ps, hold +7.4 ps); run r27
    * - U4
      - The held layers: the change may need new masks for M1 to M4 and their vias alone.
      - high
      - ``[frozen]`` keeps ``base_layers`` and ``layers`` M5, M6, M7, V4, V5 and V6; the splice fails on wiring
        above M4.
-     - sign-off ``frozen`` of ``pcg_eco`` (run r26)
+     - sign-off ``frozen`` of ``pcg_eco`` (run r25, 13 of 13 items; run r27)
    * - U5
      - The rerouted nets: a net other than the patch's own may only change for a stated reason.
      - medium
      - The stage lists every routed net with its reason (new, gained a branch, tie net that lost inputs, freed in
        the way of the change); ``make signoff`` prints ``nets_rerouted``. A branch whose tap meets another net's
        wire tries the next tap instead of being excused.
-     - ``build/eco/flow/reports/9_eco_spares.rpt`` and ``9_eco.rpt`` (run r26: 102 nets, none freed)
+     - ``build/eco/flow/reports/9_eco_spares.rpt`` and ``9_eco.rpt`` (run r25: 106 nets, none freed)
    * - U6
      - Flat timing read an input's slack at its driver pin without common path pessimism removal and added the
        copy's credit at its spine tap as one figure.
@@ -451,17 +452,17 @@ row whose run does not exist yet or fails is marked as a miss.
      - The boundary figures come from path reports, the worst paths of each interface and side at each corner;
        the pin reading with the added credit agrees with them within 0.003 ps.
      - ``make flat-timing`` and its bad cases ``tests/cases/flat_paths_missing.py`` and
-       ``tests/cases/flat_paths_unparsed.py`` (run r26)
+       ``tests/cases/flat_paths_unparsed.py`` (run r25; run r27)
    * - U7
      - The window of ``scan_en`` rested on the edges of ``ref_clk`` and ``clk`` coinciding in shift.
      - medium
      - Each flop and clock gate is timed against its own clock's edges at that clock's pin; the Interface gives
        the window against each clock.
-     - ``make scan-enable-check`` and ``tests/cases/scan_enable_ref_clk_short.tcl`` (run r26)
+     - ``make scan-enable-check`` and ``tests/cases/scan_enable_ref_clk_short.tcl`` (run r25; run r27)
    * - U8
      - The models read 5.55 and 5.16 ps pessimistic in hold at ``desc_credit_valid`` and ``iommu_rsp_valid`` at
        SS, with no cause traced.
      - low
      - Traced to constants in the layout tool's written hold tables at those pins (+5.76/+6.08 and +5.14/+4.90 ps);
        kept listed as pessimism, not repaired.
-     - ``make model-check`` (run r26); Integration, section Open items
+     - ``make model-check`` (run r25; run r27); Integration, section Open items

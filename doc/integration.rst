@@ -11,7 +11,9 @@ testbench's workload run measures 500 descriptors per 1,000 cycles (run r21, as 
 
 For each revision the hand-off is the layout (GDS), an abstract (LEF), timing models at the slow, typical and fast
 corners (Liberty), the routed netlist (Verilog) with its parasitics (SPEF), and the constraints of the modes
-``func`` and ``shift`` (SDC). Release 1.2 is run r24, ``make signoff`` on a clean clone of commit 54d4c25. Its
+``func`` and ``shift`` (SDC). Release 2.0 gives the base spare cells and makes the ECO revision a change of M1 to
+M4 and their vias on them (section ECO revision); its GDS, netlists, parasitics and models change, while its pins,
+their shapes and the outline are those of release 1.2. Release 1.2 is run r24, ``make signoff`` on a clean clone of commit 54d4c25. Its
 layout and views are those of release 1.1 but for the timing models, which carry stated margins (section Timing
 models against flat timing), and it reads the hand-off as the NIC's top would: flat with two copies in a context
 top (section Flat timing in the NIC), the reset assertion (section Resets) and the window of ``scan_en`` (section
@@ -739,8 +741,11 @@ since they are written with ``scan_en`` held low. A model must not read more tha
 timing at any port. As written, the models read up to 3.0 ps too well on output hold (``desc_data[199]`` at SS),
 because their early arcs take the last stage at a lumped load, and their reset arcs about 300 ps too well against
 a bound that ignores the clock latency. ``flow/model_margin.py`` therefore writes two stated margins into the
-hand-off models: every early clock-to-output arc 4 ps earlier, and the maximum tree delay of the reset's clock
-added to each reset arc. A model that carries no margin line fails the comparison.
+hand-off models: every early clock-to-output arc 6 ps earlier, and the maximum tree delay of the reset's clock
+added to each reset arc. A model that carries no margin line fails the comparison. Release 1.2 wrote the arcs 4 ps
+earlier; on release 2.0's layout ``cfg_out_data[30]`` then read 1.11 ps too well in output hold at SS (its arc 5.1 ps
+late), and with 6 ps no port reads more than 0.75 ps more optimistic than flat timing on either revision (run r25:
+``scan_in[2]``, hold at TT).
 
 .. list-table:: Models against flat timing, base revision with margins (ECO revision within 0.05 ps), runs r23 and r24
    :header-rows: 1
@@ -810,8 +815,11 @@ reset-check`` enables them and measures the delay from ``rst_n`` to each output,
 (section Flat timing in the NIC), at SS, TT and FF on both revisions, and fails if an output has no path through
 the clear arc or its maximum exceeds 943 ps. Its bad cases are the arcs left disabled and a reset buffer slowed by
 1,000 ps. In run r23 the maximum at SS is 725.3 ps alone and 734.5 ps flat (``desc_valid``, 20 um of wire further),
-and the minimum at FF 262.0 ps alone and 274.2 ps flat (``iommu_req_valid``); the ECO revision is within 0.1 ps. The
-Interface (section Resets) gives the figures of each output. With the arcs enabled, the block's own constraints
+and the minimum at FF 262.0 ps alone and 274.2 ps flat (``iommu_req_valid``); the ECO revision is within 0.1 ps. On
+release 2.0's layout (run r25) the maximum at SS is 735.7 ps alone and 745.0 ps flat on the base (``db_valid``), and
+784.6 ps alone and 793.8 ps flat on the ECO revision, whose spares hang branches on the reset's buffer tree; the
+minimum at FF is 256.8 ps alone (``iommu_req_valid``). The Interface (section Resets) gives the figures of each
+output of release 1.2. With the arcs enabled, the block's own constraints
 would count each output's budget against the 943 ps of the reset ports and miss by up to 186 ps, which is why the
 delay is judged from the pin.
 
@@ -856,22 +864,22 @@ Scan
 ----
 
 The scan ports are ``scan_en``, ``scan_in[16:0]`` and ``scan_out[16:0]``, all on the south edge. ``scan_en`` is 0
-in functional operation and 1 while the chains shift. It reaches the 17,896 scan flops and the 387 clock gates
-(18,283 pins, at most 64 on a net, run r21 as in release 1.0) through a buffer tree, and as the gates' test enable
-it opens every gate.
+in functional operation and 1 while the chains shift. It reaches the 17,902 scan flops, six of them spare flops,
+and the 387 clock gates (18,289 pins, at most 64 on a net, run r25) through a buffer tree, and as the gates' test
+enable it opens every gate.
 
-.. list-table:: Chains of run r21 (the same as in release 1.0)
+.. list-table:: Chains of run r25 (the floorplan and scan check of the routed layout)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 2, 4, 6, 8, 10, 12, 14
+   * - 0, 4, 8
      - ``clk``
      - 1,118
      - same polarity
-   * - 3, 5, 7, 9, 11, 13, 15
+   * - 1 to 3, 5 to 7, 9 to 15
      - ``clk``
      - 1,119
      - inverted
@@ -880,14 +888,18 @@ it opens every gate.
      - 1 (``u_batch_timer.toggle``)
      - inverted
 
+The six spare flops of the base stand in the chains of ``clk`` like any other flop, ordered by their clock leaf,
+and the ECO revision keeps the base's chains: two of the spare flops there hold its new registers.
+
 ASAP7's scan flops (``SDFHx1`` to ``SDFHx4``) have an inverting output only, and each chain runs from one flop's
 ``QN`` to the next flop's ``SI``, so every stage inverts. A bit leaves a chain inverted once for each flop it
 passed, and the values loaded into the flops of a chain alternate in polarity. The polarities in the table come
-from tracing the hand-off netlist of run r21. Ordering the chains by leaf kept their flops and ends, and no link
-between two flops, nor between a port and a chain end, passes an odd number of inverters. The scan shift
-simulation of run r21 shifted a pseudo-random stream through all 17 chains of the routed netlist and found each
-stream delayed by its chain's length (``SCAN PASS``). It learns each chain's polarity rather than checking it. The
-six synchronizer flops stay out of the chains.
+from the chain lengths, since no link between two flops, nor between a port and a chain end, passed an odd
+number of inverters when the hand-off netlist of run r21 was traced; the netlists of release 2.0 were not traced
+again. The scan shift simulation shifts a pseudo-random stream through all 17 chains of the routed netlist and
+finds each stream delayed by its chain's length (``SCAN PASS: 17 chains, longest 1119 flops`` in run r25, on both
+revisions). It learns each chain's polarity rather than checking it. The six synchronizer flops stay out of the
+chains.
 
 In ``shift`` both clocks run at 10 ns, ``scan_en`` is held at 1, and the chain ends have 3,000 ps budgets. The
 uncertainty and derates are those of ``func``. Run r21 signed off ``shift`` with +654.8 ps of recovery slack at SS
@@ -899,9 +911,11 @@ The change of ``scan_en`` between shift and capture is timed by ``make scan-enab
 it free, at SS and FF on both revisions, to every scan enable pin of the flops and every test enable of the clock
 gates. The tester or the top may change it from 300 ps after a rising edge of ``clk`` at the pin until 400 ps
 before the next (Interface, section Scan enable). Hold is worse at SS than at FF here, since the change starts at
-the port and the clock reaches the flops latest at SS: it needs 260.0 ps after the edge at SS and 158.5 ps at FF.
-Setup needs 314.6 ps before the next edge at SS, set by the single flop of chain 16 on ``ref_clk``, which assumes
-that the two clocks' edges coincide at the pins in ``shift``. A change at the edge itself fails the check
+the port and the clock reaches the flops latest at SS: it needs 269.1 ps after the edge at SS and 163.8 ps at FF.
+Each flop and clock gate is timed against the edges of its own clock at that clock's pin: setup needs 147.6 ps
+before the next edge of ``clk`` at SS, and 319.0 ps before the next edge of ``ref_clk`` for the single flop of chain
+16, so the window holds whatever the phase between the two clocks (Interface, section Scan enable; release 2.0's
+views, run r25). A change at the edge itself fails the check
 (``tests/cases/scan_enable_at_edge.tcl``).
 
 Power and IR drop
@@ -976,10 +990,12 @@ Its masks: the change is routed on M1 to M4 and their vias (V1 to V3) alone, and
 freezes the base layers, the placement, and M5, M6, M7 with V4, V5 and V6 against the base's routed layout, as
 well as the ports, pins, pin order, outline and clock tree. A stepping from the base therefore needs new masks for
 M1 to M4 and V1 to V3 only; the supply straps, the clock trunk and every wire above M4 are the base's. In run r25
-the patch routed 102 nets: 48 new nets, 39 base nets that gained a branch to a new pin and kept their wiring, and
-15 spare tie nets that lost the inputs that the patch took; no other net was freed or routed again. A base signal
-that a spare reads is taken from the copy nearest the spare where a buffer tree gives several (13 inputs in run
-r25).
+the patch took 60 spares (50 gates, 8 ``BUFx4`` and 2 flops) and routed 106 nets: 50 new nets, 39 base nets that
+gained a branch to a new pin and kept their wiring, and 17 spare tie nets that lost the inputs that the patch took;
+no other net was freed or routed again. A base signal that a buffer tree carries on several nets is taken from the
+copy that reaches the spare first, by its driver's arrival and the wire to the spare. The branches load the base
+nets they join: the reset assertion of the ECO revision reads up to 49 ps later than the base's (section
+Resets), and its IOMMU outputs keep 33.1 ps of flat setup against the base's 84.8 ps.
 
 The top takes again the GDS, the netlist, the SPEF and the timing models of the revision it places. Pins, their
 shapes and the outline are those of release 1.2 on both revisions, and the LEF abstract is unchanged; the
@@ -989,12 +1005,12 @@ project's abstract compare holds each revision's abstract against release 1.2's 
 ``make handoff`` writes the ECO revision's views to ``$(BUILD)/eco/flow/handoff`` with the same sessions as the
 base's and the base's model constraints.
 
-In run r25 the flow's timing of the ECO layout gave +7.4 ps of setup at SS (at
-``g_lane[0].u_expander_lane.op_status[1]``, the descriptor's status field 112 um east of the cone) and +8.2 ps of
-hold at FF. Three attempts preceded it on the same base: the cone mapped as a whole gave -124 ps, the cells placed by
-their nets' pull gave -55 ps, and spare buffers on the long nets -58 ps at ``u_cfg_decoder.read_value[3]``; a dense
-group at that read path with two spare flops, so that the fault event stands at the end of its cone, and the
-nearest copy of each buffered base signal closed it.
+In run r25 a partial sign-off of the ECO layout (``--only slack``) gave +17.4 ps of setup at SS and +7.4 ps of
+hold at FF, and the flow's own timing +17.3 ps at ``u_cfg_decoder.read_value[3]``. Earlier layouts of the same
+stage missed setup by 46 to 124 ps, at ``read_value[3]``, at the fault event's register and at
+``g_lane[0].u_expander_lane.op_status[1]``, the descriptor's status field 112 um east of the cone (run r25 records
+each step). The dense ``read`` group with two spare flops, so that the fault event stands at the end of its cone,
+and the earliest copy of the hit signal closed it.
 
 Two rules of the revision cannot be seen at the ports: a fault and a clear of the flag in the same cycle leave it
 set, and a page that hits in two ways takes the lower way's write permission. Both are proved on the patched RTL
@@ -1009,13 +1025,16 @@ its new flops joined chains 6 and 10, and the sign-off gave setup +35.4 ps at SS
 Open items
 ----------
 
-- The clock window that the ECO revision keeps is narrow. In run r21 its latest sink is 1.8 ps under 350 ps and
-  its earliest port register 3.1 ps over 320 ps (the base's 2.9 and 3.1 ps).
+- The clock window is narrow on both revisions. In run r25 the latest sink is 0.4 ps under 350 ps and the
+  earliest port register 4.3 ps over 320 ps (release 1.2: 2.9 and 3.1 ps); the ECO revision keeps the base's tree.
+- The free spares that the change leaves reach every placeable point within 53.8 um of a complete free group,
+  against the plan's 45.9 um (run r25); a later change near the hit logic finds fewer spares within reach.
 - The written functional SDC gives 0.35 ps less setup slack at the valid and ready inputs than the project's
   constraints on the same views (section Port budgets), a difference not traced.
-- The models read 5.55 ps and 5.16 ps pessimistic in hold at ``desc_credit_valid`` and ``iommu_rsp_valid`` at SS,
-  a cause not traced.
-- Hold at FF keeps 8.6 ps in sign-off, 2.6 ps above the limit of 6 ps, and the SRAM inputs' figure rests on
+- The models read 5.55 ps and 5.16 ps pessimistic in hold at ``desc_credit_valid`` and ``iommu_rsp_valid`` at SS
+  (release 1.2's views), traced to constants in the hold tables that the layout tool writes at those pins
+  (+5.76/+6.08 and +5.14/+4.90 ps); they are kept as pessimism (section Timing models against flat timing).
+- Hold at FF keeps @@HOLD_FF@@ in sign-off, above the goal of 6 ps by little, and the SRAM inputs' figure rests on
   typical views. The context top holds it flat, but a top whose neighbours are clocked later than 350 ps after the
   pin at SS, or whose edge at the pin is slower, must judge hold into and out of the block in its own flat timing.
 - The block's constraints take the port budgets from a reference register's late arrival, about 26 ps after the

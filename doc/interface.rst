@@ -764,12 +764,13 @@ Scan enable
 -----------
 
 ``scan_en`` is 0 in functional operation and 1 while the chains shift, with both clocks at 10 ns. It reaches the
-scan enable of the 17,896 scan flops and the test enable of the 387 clock gates. It may change, in either direction,
+scan enable of the 17,902 scan flops (six of them spare flops) and the test enable of the 387 clock gates. It may change, in either direction,
 from 300 ps after a rising edge of ``clk`` at its pin until 400 ps before the next one, and likewise against the
 rising edges of ``ref_clk`` at its own pin. Where the tester gives both clocks the same edges in shift, the two
 windows are one.
 
-.. list-table:: Window of ``scan_en``, timed on release 1.2's hand-off views of both revisions
+.. list-table:: Window of ``scan_en``, timed on release 2.0's hand-off views of both revisions (run r25; the worse of
+   the two where they differ)
    :header-rows: 1
 
    * - Bound
@@ -779,27 +780,27 @@ windows are one.
      - Set by
    * - after the edge (hold)
      - ``clk``
-     - 260.0 ps
-     - 158.5 ps
-     - the clock reaches the flops 294 to 375 ps after the pin at SS and 179 to 231 ps at FF, with the 5 % derates,
+     - 269.1 ps
+     - 163.8 ps
+     - the clock reaches the flops up to 375 ps after the pin at SS, with the 5 % derates,
        so a change soon after an edge reaches the scan enables before that edge does
    * - after the edge (hold)
      - ``ref_clk``
-     - -149.7 ps
-     - -95.2 ps
+     - -162.2 ps
+     - -97.8 ps
      - the one flop of chain 16, clocked 23 to 28 ps after the ``ref_clk`` pin at SS and long before a change of
-       ``scan_en`` reaches it, so the change may even start up to 149.7 ps ahead of the edge
+       ``scan_en`` reaches it, so the change may even start up to 162.2 ps ahead of the edge
    * - before the next edge (setup)
      - ``clk``
-     - 176.8 ps
-     - 101.0 ps
+     - 147.6 ps
+     - 86.5 ps
      - the flops and clock gates on ``clk``
    * - before the next edge (setup)
      - ``ref_clk``
-     - 314.6 ps
-     - 202.3 ps
+     - 319.0 ps
+     - 198.8 ps
      - the one flop of chain 16, whose clock arrives soon after its pin
 
 Both bounds include the 8 ps and 28 ps of uncertainty. Each flop and clock gate is timed against the edges of its
-own clock at that clock's pin, so the window holds whatever the phase of ``ref_clk`` against ``clk``. It leaves 40 ps
-of hold against ``clk`` and 85 ps of setup against ``ref_clk`` at SS.
+own clock at that clock's pin, so the window holds whatever the phase of ``ref_clk`` against ``clk``. It leaves 30.9 ps
+of hold against ``clk`` and 81.0 ps of setup against ``ref_clk`` at SS (release 1.2: 40 and 85 ps).

@@ -338,3 +338,53 @@ r17 on, slack marked "flow" is the flow's own extracted figure and the rest is t
      - 0
      - 74,258
      - 12,358
+   * - r25, base with spares, two trim buffers, ``pcg``, SIGNOFF PASS; own clock check fails (359.3 ps)
+     - 0701be6 working tree
+     - GDS
+     - +38.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 75,066
+     - 12,464
+   * - r25, base with spares, trim under its aim (flow)
+     - bb592ff
+     - GDS
+     - +41.1 (flow)
+     - 0
+     - +7.5 (flow)
+     - 0
+     - 0
+     - 74,920
+     - -
+   * - r25, metal-only ECO on it, nearest copies (partial sign-off)
+     - 0701be6
+     - GDS
+     - -46.3
+     - -61.7
+     - +7.4
+     - 0
+     - 0
+     - 74,920
+     - -
+   * - r25, metal-only ECO, copies by arrival (partial sign-off)
+     - 8f7c266
+     - GDS
+     - +17.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 74,920
+     - -
+   * - r26, release run of 5dabb52, ``pcg``, SIGNOFF PASS, then stopped
+     - 5dabb52, clean clone
+     - GDS
+     - +43.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 74,920
+     - 12,389

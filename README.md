@@ -9,87 +9,129 @@ with twelve SRAM macros. The specification is in `doc/specification.rst`, the po
 
 ![routed layout](runs/pictures/layout_small.png)
 
-Both revisions are **signed off**. Release 1.2 is commit 54d4c25: `make signoff` on a clean clone of it built
-the base revision `pcg` and the functional ECO `pcg_eco` to GDS and hand-off views, gave SIGNOFF PASS for both,
-and passed every project script, among them the checks that read the hand-off as the NIC's top level reads it
-(run r24, `runs/r24_release.rst`). Its layout is that of release 1.1 cell for cell, and only the timing models
-of the hand-off changed, by stated margins. The releases:
+Release 1.2 (commit 54d4c25, run r24) is the last release with both revisions **signed off** from one `make
+signoff` of a clean checkout. Release 2.0 gives the base spare cells and makes the ECO revision a change of M1 to
+M4 and their vias alone on them. Its base **passed the sign-off** with its spares in run r26, the release run of
+commit 5dabb52, which was stopped after that for a margin of the timing models (`runs/r26_release_stopped.rst`). Its
+ECO revision passed the sign-off's frozen items (with `placement`, `base_layers` and M5 to M7), equivalence, routing
+and slack in partial runs, and the project's clock, floorplan, spare, scan, four-state, equivalence, abstract and
+hand-off checks with their bad cases on the base and the ECO of the same commits (run r25,
+`runs/r25_spares_eco.rst`). Run r27, `make signoff` on a clean clone of commit 958bb10, was under way when this
+README was written, and release 2.0 stands or falls by it. The releases:
 
 | Release | Commit | Run | What it added |
 |---|---|---|---|
 | 1.0 | 8f6771c | r16 | both revisions signed off, hand-off views |
 | 1.1 | 47c056e | r22 | hold goal of 6 ps at FF and cell area cap, chains by clock leaf |
 | 1.2 | 54d4c25 | r24 | flat timing of two copies in a context of the NIC, the models against it, the reset assertion, the window of `scan_en`, and proofs of the ECO's two rules |
+| 2.0 | 958bb10 | r27, under way | spare cells in the base, and the ECO as a change of M1 to M4 and their vias alone on them |
 
-The base RTL is frozen at commit 1688712, and all three releases build it.
+The base RTL is frozen at commit 1688712, and all four releases build it. Release 1.2 stays buildable from its
+commit.
 
-| Target | Limit | Releases 1.2 (run r24) and 1.1 (run r22) | Release 1.0 (run r16) | Source |
+| Target | Limit | Release 2.0 (run r26) | Release 1.2 (run r24) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | +48.9 ps (func) | +37.3 ps | sign-off slack check |
-| Hold at FF with 8 ps uncertainty | slack >= 6 ps (goal) | +8.6 ps (func and shift) | +4.3 ps | sign-off slack check and goals |
-| Cell area | at most 12,600 um2 (goal) | 12,355.1 um2 | 12,798.1 um2 | sign-off goals |
-| Port budgets: AXI 470, IOMMU 500, links 375, configuration 425 ps | from the mean clock arrival | port registers within 14.2 ps of their mean; sdc and constrained checks pass | within 17.0 ps | sign-off clocks check |
-| Clock insertion delay at SS, midway between early and late arrival | at most 350 ps | 347.1 ps (375.2 ps latest late arrival with the 5% derates; 212.8 ps at FF) | 348.7 ps | own clock check |
-| Clock skew at SS, midway | at most 80 ps | 33.7 ps (20.4 ps at FF) | 36.8 ps | own clock check |
-| Port registers' clock (neighbours balance at 350 ps) | 320 to 350 ps | 323.1 to 346.6 ps, mean 332.9 ps | 324.2 to 348.7 ps | own clock check |
-| SLVT share | at most 35% of cells | 2.0% | 3.2% | own cell check |
+| Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | +43.3 ps (func) | +48.9 ps | sign-off slack check |
+| Hold at FF with 8 ps uncertainty | slack >= 6 ps (goal) | +7.4 ps (func and shift) | +8.6 ps | sign-off slack check and goals |
+| Cell area, spares included | at most 12,600 um2 (goal) | 12,388.7 um2 (79.56 um2 of it spares) | 12,355.1 um2 | sign-off goals |
+| Port budgets: AXI 470, IOMMU 500, links 375, configuration 425 ps | from the mean clock arrival | sdc and constrained checks pass | the same | sign-off clocks check |
+| Clock insertion delay at SS, midway between early and late arrival | at most 350 ps | 349.6 ps | 347.1 ps | own clock check |
+| Clock skew at SS, midway | at most 80 ps | 47.2 ps | 33.7 ps | own clock check |
+| Port registers' clock (neighbours balance at 350 ps) | 320 to 350 ps | 324.3 to 343.6 ps, mean 329.3 ps | 323.1 to 346.6 ps | own clock check |
+| Spare flops in the tree | never the latest sink, inside the other registers' arrivals | six spare flops at 324.7 to 336.6 ps, the other registers 319.6 to 349.6 ps | - | own clock check, tree stage |
+| SLVT share | at most 35% of cells | 2.5% | 2.0% | own cell check |
 | Starting utilization, aspect | 52%, 1.6 : 1 | 51.99%, 1.596 | the same | floorplan check |
 | Outline | die at most 46,000 um2 | 45,972.9 um2 (270.27 x 170.10 um) | the same | sign-off goals |
-| Routing layers | M1 to M7 | M1 to M7, no overflow, no violation; routing, grid, placement and macros checks pass | the same | sign-off |
+| Routing layers | M1 to M7 | M1 to M7, no overflow, no violation | the same | sign-off |
 | Static IR drop, 3 mW per SRAM | at most 3% per rail | 1.26% (VDD), 1.12% (VSS), an estimate | 1.26%, 1.12% | sign-off ir check |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on the command's sampled windows; LVS by tracing, the kit has no LVS deck) | pass | sign-off |
-| Sustained workload | at least 450 per 1,000 cycles with one lane | 500 | 500 | bench run workload |
-| Lone request, read beat to desc_valid | at most 8 cycles | 7 cycles | 7 cycles | bench run latency |
-| Testbench runs, RTL and gate level | all pass | 12 of 12 on the RTL, the synthesized and the final netlist | the same | bench and gatesim |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | the same | coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | the same | mutants check |
-| Power on the workload | none | 99.9 mW at TT, an estimate | 100.2 mW | power check |
-| Placed cells | about 50,000 (estimate) | 69,496 placed, 74,236 routed (below) | 69,496, 79,698 | `flow/size.tcl` |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on the command's sampled windows; LVS by tracing) | pass | sign-off |
+| Sustained workload, lone request | 450 per 1,000 cycles; 8 cycles | 500; 7 cycles | the same | bench runs |
+| Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12; 99.4% lines, 98.2% branches; 28 of 30 | the same | bench, coverage, mutants |
+| Power on the workload | none | 99.9 mW at TT, an estimate | 99.9 mW | power check |
+| Spare cells | a field within a stated reach, dense groups where the change lands | 917 cells, 1.22% of the cells; every placeable point within 45.9 um of a complete group (reach 45 um and 1 um) | none | own spare report |
+| Placed cells | about 50,000 (estimate) | 74,920 routed (below) | 74,236 | `flow/size.tcl` |
 
 The clock figures are the arrivals midway between the early and the late arrival, which is the tree without the
-5% derates (see `doc/clocking.rst`). Figures that rest on the SRAMs' typical-only views are estimates. The hold goal
-leaves the NIC's top level the 4 to 6 ps by which hold inside a block has read worse in flat timing than alone; in
-the project's own context top it reads the same (below).
+5% derates (see `doc/clocking.rst`). Figures that rest on the SRAMs' typical-only views are estimates.
+
+### Spare cells
+
+The base carries 917 spare cells (`doc/floorplan.rst`, section Spare cells): a field of 68 groups of
+`NAND2x1`, `NOR2x1`, `AOI21x1`, `OAI21x1`, `XOR2x1`, two `INVx1`, `BUFx2`, `BUFx4`, the delay cell `HB1xp67` and a
+tie cell, on a 25 um grid over the core, kept out of gcells where a trial global route uses more than 70% of M2 to
+M4; dense groups at the translation cache's third stage (`hit`), the STATUS register (`status`), its read path
+(`read`) and the descriptor lanes' status field (`descriptor`), with six spare flops among them; and a tap buffer on
+each translation way's stored write-permission bit. Gates and ties are `dont_touch`, inputs tied low, outputs open;
+the spare flops are on existing clock leaves and in the scan chains. `make spare-report` reports them by kind and
+region with their area and the largest distance to a complete group, and fails on a floating spare input and on a
+region of the plan left out; it runs in CI on the placed design.
 
 ### The hand-off as the NIC's top level reads it
 
-Release 1.2 reads both revisions' hand-off views in a context top of the NIC with two copies of the block
+Both revisions' hand-off views are read in a context top of the NIC with two copies of the block
 (`doc/integration.rst`, sections Flat timing in the NIC and Timing models against flat timing). None of these is
 judged by the sign-off command; each is a project script with its bad cases, run by `make signoff`.
 
-| Target | Limit | Release 1.2 (run r24) | Source |
-|---|---|---|---|
-| Flat timing of both copies at SS, TT and FF, `func` and `shift` | every net of a copy annotated, clocks propagated through each copy's tree | all annotated; each copy's mean clock arrival within 1.7 ps of the block alone | `make flat-timing` |
-| Hold inside each copy at FF, flat, with the top's 8 ps | at least 0 | +8.6 ps, the same as the block alone | `make flat-timing` |
-| Boundary paths, neighbours 350 ps after each copy's pin at SS | setup at SS, hold at SS and FF met | worst setup +78.0 ps (inputs), +89.0 ps (outputs); worst hold +63.7 ps (inputs), +19.4 ps (outputs) at FF | `make flat-timing` |
-| Reset assertion, `rst_n` to the eight valid and ready outputs | a path through the clear arc, at most 943 ps at SS | 725.3 ps alone, 734.5 ps flat (`desc_valid`); at least 262.0 ps at FF | `make reset-check` |
-| Timing models against flat timing, every port at SS, TT, FF | at most 1 ps more optimistic | at most 0.61 ps, with the models' stated margins | `make model-check` |
-| Change of `scan_en` at SS and FF | the Interface's window met at every scan enable | 300 ps after an edge of `clk` to 400 ps before the next: 40.0 ps of hold and 85.4 ps of setup left | `make scan-enable-check` |
-| The ECO's two rules (clear against fault, lower way decides) | proved | both proved by k-induction, each planted fault fails | `make eco-proofs` |
+| Target | Limit | Release 2.0 (run r25) | Release 1.2 (run r24) | Source |
+|---|---|---|---|---|
+| Flat timing of both copies at SS, TT and FF, `func` and `shift` | every net of a copy annotated, clocks propagated through each copy's tree | all annotated; each copy's mean clock arrival within 1.7 ps of the block alone | all annotated | `make flat-timing` |
+| Hold inside each copy at FF, flat, with the top's 8 ps | at least 0 | +7.4 ps, the same as the block alone | +8.6 ps | `make flat-timing` |
+| Boundary paths from path reports, neighbours 350 ps after each copy's pin at SS | setup at SS, hold at SS and FF met | worst setup +78.3 ps (base, IOMMU inputs) and +33.1 ps (ECO, IOMMU outputs); worst hold +14.4 ps at FF (descriptor outputs); pin and path readings agree within 0.5 ps on all 204 paths of each session | worst setup +78.0 ps, worst hold +19.4 ps | `make flat-timing` |
+| Reset assertion, `rst_n` to the eight valid and ready outputs | a path through the clear arc, at most 943 ps at SS | at most 745.0 ps flat on the base and 793.8 ps on the ECO revision (`db_valid`), whose spares load the reset tree; at least 256.8 ps at FF | 734.5 ps flat | `make reset-check` |
+| Timing models against flat timing, every port at SS, TT, FF | at most 1 ps more optimistic | at most 0.75 ps, with the early clock-to-output arcs now 6 ps earlier | at most 0.61 ps | `make model-check` |
+| Change of `scan_en` at SS and FF, against each flop's own clock | the Interface's window met at every scan enable | 300 ps after an edge of each clock to 400 ps before the next: 30.9 ps of hold (`clk`) and 81.0 ps of setup (`ref_clk`) left at SS | against `clk` only | `make scan-enable-check` |
+| The ECO's two rules (clear against fault, lower way decides) | proved | both proved by k-induction, each planted fault fails | the same | `make eco-proofs` |
 
 ### ECO revision
 
-The ECO revision `pcg_eco` adds the write-permission rule (`doc/interface.rst`, section Write permission) as
-patches in `eco/` and a scripted stage on the base's routed database (`make eco`, `flow/9_eco.tcl`). It is signed
-off by `signoff/pcg_eco.toml`, which holds it to the same locked limits, a `[frozen]` table against the base and
-its own goals. The stage is described in run r14 (`runs/r14_eco.rst`); in release 1.1 the same scripts ran on the
-new base, and the figures below come from run r22.
+The ECO revision `pcg_eco` adds the write-permission rule (`doc/interface.rst`, section Write permission), from the
+patches in `eco/`, as a change of metal and vias alone on the base's spare cells (`make eco`: `flow/9_eco.tcl`,
+`flow/eco_route.tcl`, `flow/def_splice.py`, `flow/9_eco_final.tcl`; `doc/specification.rst`, section Functional
+ECO). It is signed off by `signoff/pcg_eco.toml`, whose `[frozen]` table holds the ports, pins, pin order, outline,
+clock tree, placement, base layers, and M5, M6, M7 with V4, V5 and V6 against the base's routed layout, so that a
+stepping needs new masks for M1 to M4 and V1 to V3 alone.
 
-| Target | Limit | Releases 1.2 (run r24) and 1.1 (run r22) | Release 1.0 (run r16) | Source |
+| Target | Limit | Release 2.0 (run r25) | Release 1.2 (run r24) | Source |
 |---|---|---|---|---|
-| Cells added by the patch | at most 150 | 27 (11 gates, 11 inverters, 2 flops, 2 buffers, 1 hold delay cell); 5 removed | 24 | sign-off goals |
-| Cells moved | at most 300 | 0 | 0 | sign-off goals |
-| Cell area | at most 12,610 um2 (goal) | 12,357.7 um2 | 12,800.1 um2 | sign-off goals |
-| Ports, pins and their order, outline, clock tree | unchanged but the 2 new sinks | pass | pass | sign-off frozen |
-| Macros and supply shapes | unchanged | 12 macros and 103,954 supply shapes as in the base | the same | own floorplan check |
-| Abstract against the base's | same pins and outline | 1,444 pins with 1,592 shapes, same outline | the same | own abstract compare |
-| Equivalence with the patched RTL | proved | equiv and rtl pass; the equivalence checker proves it | the same | sign-off and own |
-| Setup at SS, hold at FF | slack >= 0, hold >= 6 ps (goal) | +38.4 ps, +8.6 ps | +35.4 ps, +4.3 ps | sign-off slack check |
-| Testbench, 12 runs with `permission` | all pass | 12 of 12; coverage 99.4% / 98.2%; mutants 28 of 30, 20 of 20 | the same | sign-off bench, coverage, mutants |
-| Clock insertion, skew, port registers | as the base | 348.2 ps (the new flop `permission_fault_event`), 34.6 ps, 323.1 to 347.3 ps | 348.7 ps, 36.8 ps, 324.2 to 348.7 ps | own clock check |
-| Scan chains | within one flop | 7 chains of 1,118 and 9 of 1,119 in `clk`; shift passes | 8 of 1,118 and 8 of 1,119 | own checks |
+| Cells added, moved | at most 0 (the requirements allow 150 and 300) | 0 added, 0 moved, 0 resized | 27 added (5 removed), 0 moved | sign-off goals |
+| Spares used | none added | 60 of the 917: 50 gates (23 INV, 8 NAND2, 7 NOR2, 6 AOI21, 6 OAI21), 8 BUFx4, 2 spare flops | - | ECO stage |
+| Frozen items | ports, pins, pin order, outline, clock tree, placement, base layers, M5 to M7 and V4 to V6 | pass, 13 of 13 items (partial sign-off) | ports to clock tree | sign-off frozen |
+| Nets rerouted | the patch's own, each with its reason | 106: 50 new, 39 base nets with a branch (their wiring kept), 17 spare tie nets; none freed | - | ECO stage, sign-off figure `nets_rerouted` |
+| Cell area | at most 12,610 um2 (goal) | the base's 12,388.7 (no cell added); not yet from the ECO's whole sign-off um2 | 12,357.7 um2 | sign-off goals |
+| Setup at SS, hold at FF | slack >= 0, hold >= 6 ps (goal) | +17.4 ps, +7.4 ps (partial sign-off) | +38.4 ps, +8.6 ps | sign-off slack check |
+| Equivalence with the patched RTL | proved | sign-off equiv passes; the equivalence checker proves it, the spare flops paired by name | the same | sign-off and own |
+| Abstract against release 1.2's and the base's | same pins, shapes and outline | 1,444 pins with 1,592 shapes and the outline as in release 1.2, on both revisions | against the base | own abstract compare |
+| Testbench, 12 runs with `permission`; coverage; mutants | all pass | not yet run on 2.0 (the RTL and bench patches are those of 1.2) | 12 of 12; 99.4% / 98.2%; 28 of 30 | sign-off bench, coverage, mutants |
+| Clock insertion, skew, port registers | as the base | 349.6 ps, 47.2 ps, 324.3 to 343.6 ps: the base's tree | 348.2 ps, 34.6 ps, 323.1 to 347.3 ps | own clock check |
+| Spare report | inputs driven, plan in place, within reach as placed | passes: 45.9 um as placed; 53.8 um to the 61 complete free groups left | - | own spare report |
 
-The ECO revision uses the base's pins, outline, macros and power grid, so it takes the base's place in the NIC.
+The ECO revision uses the base's pins, outline, macros, power grid and placement, so it takes the base's place in
+the NIC.
+
+### Changes in release 2.0
+
+- The base gains the spare cells above (`flow/spares.tcl`), inserted after global placement and before the chains
+  are stitched. The tree stage fails if a spare flop is the latest sink or lies outside the other registers'
+  arrivals. The tree stage's latency trim adds no trim buffer that takes its estimate past the aim, since the routed
+  tree no longer comes out earlier than the estimate: with a second trim buffer the tree came out 9.3 ps over the
+  350 ps cap (run r25). The trim stage repairs the last hold misses on the extracted wires with delay cells.
+- The ECO maps the patch onto the spare kinds gate by gate, gives each gate a free spare and each new register a
+  spare flop by slack order and the pull of its nets, refines by wire length, buffers long new nets with spare
+  `BUFx4`s, and takes a buffered base signal from the copy that reaches the spare first. No cell is created,
+  removed, resized or moved. The change is routed on M2 to M4 in a scratch session with every other net held as
+  special wiring, spliced into the patched DEF, and the database is read again from that DEF before extraction,
+  views, checks and pictures.
+- The abstract compare holds both revisions against release 1.2's pin table
+  (`tests/cases/release_1_2_abstract_pins.txt`); the four-state simulation also runs on both routed netlists; the
+  equivalence proof pairs the spare flops that stand for the ECO's registers by name.
+- From the reading of release 1.2: the flat check takes its boundary figures from path reports, which agree with
+  the pin reading and its added credit within 0.003 ps; the `scan_en` window is timed against each flop's own
+  clock; the models' hold pessimism at `desc_credit_valid` and `iommu_rsp_valid` is traced to constants in the
+  layout tool's written hold tables, and stays listed.
+- The hand-off models' early clock-to-output arcs are written 6 ps earlier, where release 1.2 wrote them 4 ps
+  earlier: on release 2.0's layout `cfg_out_data[30]` read 1.11 ps too well in output hold at SS with 4 ps
+  (`runs/r26_release_stopped.rst`).
+- Design review rows T1 to T5 and U1 to U8 record the cases.
 
 ### Changes in release 1.2
 
@@ -138,20 +180,21 @@ Release 1.1 rebuilt the base layout from the same netlist and placement, and the
 ### Size
 
 The block places at about 70,000 cells instead of the first estimate of about 50,000. Counted by what they serve
-(`flow/size.tcl`, layout of run r22, the same as in runs r18 and r21):
+(`flow/size.tcl`, the base of runs r25 and r26, against run r22 of releases 1.1 and 1.2):
 
-| Cells | Placed | Routed | Routed in release 1.0 |
+| Cells | Placed | Routed | Routed in releases 1.1 and 1.2 |
 |---|---|---|---|
-| logic of synthesis | 36,006 | 34,859 | 34,867 |
-| inverters beside the flops (QN-only scan flops) | 9,233 | 9,120 | 8,845 |
+| logic of synthesis | 35,238 | 34,424 | 34,859 |
+| inverters beside the flops (QN-only scan flops) | 9,207 | 9,010 | 9,120 |
 | flops (17,896 scan, 6 synchronizer) | 17,902 | 17,902 | 17,902 |
 | clock gates | 387 | 387 | 387 |
-| clock tree | 0 | 1,165 | 1,165 |
-| hold buffers | 0 | 3,767 | 9,447 |
+| clock tree | 0 | 738 | 1,165 |
+| hold buffers | 0 | 4,247 | 3,767 |
 | port buffers | 1,351 | 1,351 | 1,351 |
-| scan enable tree | 1,028 | 751 | 785 |
-| timing repair | 3,589 | 4,934 | 4,949 |
-| all (taps, end cells and fill not counted) | 69,496 | 74,236 | 79,698 |
+| scan enable tree | 1,015 | 731 | 751 |
+| timing repair | 4,350 | 5,213 | 4,934 |
+| spare cells (6 of them flops, 84 tie cells) | 917 | 917 | 0 |
+| all (taps, end cells and fill not counted) | 70,367 | 74,920 | 74,236 |
 | taps and end cells | 6,396 | 6,396 | 6,396 |
 
 ## Building and testing
@@ -159,7 +202,8 @@ The block places at about 70,000 cells instead of the first estimate of about 50
     make ci          # the test command of continuous integration
     make place       # synthesis through detailed placement
     make gds         # through the clock tree, routing and the merged GDS
-    make eco         # the functional ECO on the base's routed database, through its GDS
+    make eco         # the functional ECO on the base's spares, metal only, through its GDS
+    make spare-report # the base's spare cells by kind and region, and their reach (also eco-spare-report)
     make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode, both revisions
     make signoff     # both revisions: the whole sign-off and the project's own scripts, outside CI
     make flat-timing # after the hand-off: both copies flat in a context of the NIC (also reset-check,
@@ -171,17 +215,21 @@ The block places at about 70,000 cells instead of the first estimate of about 50
 (`signoff run signoff/pcg.toml --only lock,design,bench,coverage,mutants`), the flow through global placement with
 its failure conditions, the equivalence proof of that netlist against the RTL, detailed placement, the early
 sign-off on the placed DEF, the floorplan and scan check with its bad cases, the four-state reset simulation and the
-scan shift simulation with its bad case, and the proofs of the ECO's two rules with their planted faults. It took
-10.3 minutes on a clean clone of commit 54d4c25 with an empty home folder, beside the release run (10.7
-minutes on commit be5cc0a alone). Results go to `build/`, which should be a link to a scratch
+scan shift simulation with its bad case, the spare report on the placed design with its bad cases, and the proofs
+of the ECO's two rules with their planted faults. It took 23 minutes on a clean clone of commit 0701be6 with an
+empty home folder, beside the release run and other runs (10.7 minutes on commit be5cc0a alone); the later commits
+of release 2.0 change nothing that CI runs. Results go to `build/`, which should be a link to a scratch
 folder.
 
 `make signoff` rebuilds the base's layout and hand-off views, runs the whole sign-off and then the project's own
-clock, cell, floorplan, four-state and scan shift checks, the size and hold buffer reports on the routed layout,
+clock, cell, floorplan, four-state (RTL, synthesized and routed netlists) and scan shift checks and the spare
+report, the size and hold buffer reports on the routed layout,
 and the sign-off's hold at FF by endpoint class against the flow's margin (`hold_landing.rpt`). It then builds the
 ECO revision on that database with its views, signs it off with `signoff/pcg_eco.toml`, runs the same scripts on
 it (the floorplan check also against the base, and the abstracts of both revisions compared), reads the ECO
-stage's timing for negative slack, and prints the ECO's cells added and moved. Both revisions' views are read back
+stage's timing for negative slack, runs the ECO stage's bad cases and the spare report on the ECO revision, and
+prints the ECO's cells added and moved and its rerouted nets. `SIGNOFF_RECORD=--record` writes both runs' figures
+to `runs/signoff.csv`. Both revisions' views are read back
 by the project's views check (LEF, Liberty and netlist pins, arcs and corner order) and the SDC of both modes by
 the constraints read-back, the ECO netlist is proved equal to the patched RTL, and the pictures of both are
 drawn. Last, both revisions' hand-offs are read as the NIC's top reads them: flat timing of two copies in the
@@ -215,20 +263,23 @@ signed off. Which tool runs each step, with versions, is in `tools/README.rst`. 
 Closed: the specification, interface and review table; the protocol models, the visit model also at 3 queues; the
 full RTL with one lane, frozen at commit 1688712; the testbench and transaction model, all twelve runs passing on
 the RTL and on both netlists; the constraints for both modes; the flow from synthesis to a routed and merged GDS
-with the designed clock tree and scan chains ordered by clock leaf; the ECO revision's RTL and bench patches and
-its stage on the routed base with the patch found by SAT; the hand-off views of both revisions (GDS, LEF, Liberty
-at three corners with stated margins, netlist, SPEF and SDC for each mode, both SDC files read back) and the
-integration notes (`doc/integration.rst`); coverage, mutants and the ECO rule proofs in CI; releases 1.0 (run r16)
-and 1.1 (run r22); and release 1.2, SIGNOFF PASS on both revisions with the goals of 1.1 met, from one `make
-signoff` of a clean checkout with every project script passing, each with its bad cases: floorplan, scan, clock,
-cell, four-state, scan shift, views, constraints read-back, ECO slack, flat timing of two copies in a context of
-the NIC, reset assertion, models against flat timing and the `scan_en` window, the ECO's two rules proved and its
-netlist proved equal to the patched RTL (run r24). The pending list is empty.
+with the designed clock tree, scan chains ordered by clock leaf and the spare cells; the ECO revision's RTL and
+bench patches and its metal-only stage on the base's spares; the hand-off views of both revisions and the
+integration notes (`doc/integration.rst`); coverage, mutants, the spare report and the ECO rule proofs in CI;
+releases 1.0 (run r16), 1.1 (run r22) and 1.2 (run r24); and release 2.0, in part: the base with its spares signed off (run r26), and the ECO revision's frozen items, equivalence, routing and slack passed in partial sign-off runs, with the project's checks of both revisions, the spare report and the hand-off checks passing with their bad cases (run r25).
 
 Open:
 
+- Release 2.0 as a whole: the ECO revision's whole sign-off (bench, coverage, mutants, DRC, LVS and the rest) and
+  the hand-off checks from one `make signoff` of a clean checkout, which run r27 makes.
+- The clock window is narrow: in run r26 the latest sink is 0.4 ps under 350 ps, and the tree's latency
+  moves by a buffer level between layouts; the tree stage's trim and the trim after routing hold it, with no margin
+  to spare.
+- After the change, the free spares leave a largest distance of 53.8 um (run r25) to a complete free group, where
+  the plan gave 45.9 um; a later change near the hit logic finds fewer spares within reach.
 - The models read 5.55 ps and 5.16 ps pessimistic in hold at `desc_credit_valid` and `iommu_rsp_valid` at SS
-  against flat timing, a cause not traced, and 33 to 52 ps pessimistic at `rst_n` by their margin.
+  against flat timing, traced to constants in the layout tool's written hold tables; and 33 to 52 ps pessimistic
+  at `rst_n` by their margin.
 - The flat timing stands for one context of the NIC: neighbours 350 ps after each copy's pin at SS and a spine
   edge sharper than the constraints assume. A top that differs must time the block flat itself.
 - The release of `rst_n` misses removal when it rises within 126.8 ps after an edge of `clk` at the pin at SS; the
@@ -241,5 +292,5 @@ Open:
 - The visit model at 3 queues is cut down (one credit for two of the queues, one queue switched, configuration
   accesses only as pending-bit clears) to finish within five minutes; the specification lists what it leaves out.
 
-The figures come from run r24, release 1.2, made from commit 54d4c25 on the RTL of commit 1688712, unless the table
-names another run. Runs r18, r21 and r22 made the same layout with the same sign-off figures.
+The figures of release 2.0 come from runs r25 and r26, made from commits 8f7c266 to 958bb10 on the RTL of commit
+1688712, as each table names; those of earlier releases from the runs that the tables name.
