@@ -17,7 +17,9 @@ ECO revision passed the sign-off's frozen items (with `placement`, `base_layers`
 and slack in partial runs, and the project's clock, floorplan, spare, scan, four-state, equivalence, abstract and
 hand-off checks with their bad cases on the base and the ECO of the same commits (run r25,
 `runs/r25_spares_eco.rst`). Run r27, `make signoff` on a clean clone of commit 958bb10, was under way when this
-README was written, and release 2.0 stands or falls by it. The releases:
+README was written, and release 2.0 stands or falls by it: its base had passed the sign-off with the figures of run
+r26 (SIGNOFF PASS pcg, setup +43.3 ps, hold +7.4 ps, 12,389 um2) and its clock check, and the ECO revision was yet
+to come. The releases:
 
 | Release | Commit | Run | What it added |
 |---|---|---|---|
