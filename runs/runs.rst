@@ -388,3 +388,23 @@ r17 on, slack marked "flow" is the flow's own extracted figure and the rest is t
      - 0
      - 74,920
      - 12,389
+   * - r27, release 2.0, ``pcg``, SIGNOFF PASS
+     - 958bb10, clean clone
+     - GDS
+     - +43.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 74,920
+     - 12,389
+   * - r27, release 2.0, ``pcg_eco``, SIGNOFF PASS, 0 cells added or moved
+     - 958bb10, clean clone
+     - GDS
+     - +17.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 74,920
+     - 12,389

@@ -29,19 +29,19 @@ pcg,bench_stale_index_beats,25
 pcg,bench_timeout_doorbells_after_ref_reset,13
 pcg,bench_timeout_doorbells_in_ref_reset,4
 pcg,bench_workload_iommu_requests_in_window,0
-pcg,cell_area_um2,12355.1
+pcg,cell_area_um2,12388.7
 pcg,core_area_um2,45026.4
 pcg,die_area_um2,45972.9
 pcg,excepted_endpoints,20
 pcg,exceptions,10
-pcg,hold_slack_ns,0.008635
+pcg,hold_slack_ns,0.007407
 pcg,max_delays_ns,0.943
 pcg,period_ns,0.943
-pcg,power_mw,99.8998
-pcg,setup_slack_ns,0.048925
+pcg,power_mw,99.8523
+pcg,setup_slack_ns,0.043318
 pcg,synth_cells,63003
-pcg,timed_endpoints,76824
-pcg,wire_length_um,725459
+pcg,timed_endpoints,76836
+pcg,wire_length_um,724861
 pcg_eco,bench_ar_transfers_while_fetch_waits,109
 pcg_eco,bench_axi_error_beats,19
 pcg_eco,bench_burst_first_latency_cycles,7
@@ -89,16 +89,16 @@ pcg_eco,bench_stale_index_beats,25
 pcg_eco,bench_timeout_doorbells_after_ref_reset,13
 pcg_eco,bench_timeout_doorbells_in_ref_reset,4
 pcg_eco,bench_workload_iommu_requests_in_window,0
-pcg_eco,cell_area_um2,12357.7
+pcg_eco,cell_area_um2,12388.7
 pcg_eco,core_area_um2,45026.4
 pcg_eco,die_area_um2,45972.9
 pcg_eco,excepted_endpoints,20
 pcg_eco,exceptions,10
-pcg_eco,hold_slack_ns,0.008635
+pcg_eco,hold_slack_ns,0.007425
 pcg_eco,max_delays_ns,0.943
 pcg_eco,period_ns,0.943
-pcg_eco,power_mw,99.9177
-pcg_eco,setup_slack_ns,0.038428
+pcg_eco,power_mw,99.8619
+pcg_eco,setup_slack_ns,0.017445
 pcg_eco,synth_cells,63116
-pcg_eco,timed_endpoints,76834
-pcg_eco,wire_length_um,726772
+pcg_eco,timed_endpoints,76842
+pcg_eco,wire_length_um,726193
