@@ -28,3 +28,22 @@ revisions (flat timing, reset assertion, models against flat timing, ``scan_en``
 the pictures. Their outcome in this run is not recorded here; the same scripts passed on the layouts of run r25,
 which the same settings built (``runs/r25_spares_eco.rst``), the models with the margin of this commit. Whether
 ``make signoff`` exited 0 is therefore not known to this record.
+
+Addendum, read at 17:27 while the run went on: the ECO revision's project checks had passed with their bad cases
+and no miss, among them the equivalence proof of its routed netlist against the patched RTL, the spare flops paired
+by name:
+
+::
+
+    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    ok   setup worst slack +17.3 ps
+    ok   hold worst slack +7.5 ps
+    PASS abstract compare: outline and 1444 pins with 1592 shapes as in tests/cases/release_1_2_abstract_pins.txt
+    ok   spares: largest distance from a placeable point of the core (31449 points on a 1 um grid) to the centre of
+         the nearest of 68 complete groups as placed: 45.9 um at 103.6, 168.6 um, within SPARE_FIELD_REACH and 1 um
+    ok   tests/cases/eco_no_hit_groups.tcl: spare region hit of the plan has no free spare in the base
+    ok   tests/cases/eco_spares_beyond_reach.tcl: has no free spare within 40 um of 142.1, 106.5 um: the nearest is
+         56.3 um away
+
+The four-state simulation passed six times (RTL, synthesized and routed netlists of both revisions) and the scan
+shift twice. The hand-off checks and the pictures were still to run, so the exit status remains unrecorded.

@@ -13,9 +13,9 @@ Release 2.0 is commit 958bb10: `make signoff` on a clean clone of it (run r27, `
 **SIGNOFF PASS for both revisions**: the base `pcg` with its 917 spare cells, and the ECO revision `pcg_eco` as a
 change of M1 to M4 and their vias alone on those spares, with `placement`, `base_layers` and M5 to M7 with V4 to V6
 frozen, 0 cells added, moved, removed or resized, and the goals of release 1.2 met (setup +17.4 ps at SS, hold
-+7.4 ps at FF, 12,389 um2). The base's own checks passed in that run. Its last part, the ECO revision's project
-checks and both revisions' hand-off checks, was still running when this README was written, so its exit status is
-not recorded; the same scripts passed on the layouts of run r25, built by the same settings
++7.4 ps at FF, 12,389 um2). The base's own checks and the ECO revision's (its equivalence proof, the ECO stage's
+bad cases and the spare report among them) passed in that run. Its last part, both revisions' hand-off checks and
+the pictures, was still running when this README was written, so its exit status is not recorded; the same scripts passed on the layouts of run r25, built by the same settings
 (`runs/r25_spares_eco.rst`). The releases:
 
 | Release | Commit | Run | What it added |
@@ -273,8 +273,8 @@ pending list and the bench's pending list are empty.
 
 Open:
 
-- Run r27's last part (the ECO revision's project checks, the ECO stage's bad cases, its spare report, both
-  revisions' hand-off checks and the pictures) had not ended when its record was written, so `make signoff`'s exit
+- Run r27's last part (both revisions' hand-off checks and the pictures) had not ended when its record was
+  written, so `make signoff`'s exit
   status for release 2.0 is not recorded; those scripts passed on run r25's layouts.
 - The clock window is narrow: in run r26 the latest sink is 0.4 ps under 350 ps, and the tree's latency
   moves by a buffer level between layouts; the tree stage's trim and the trim after routing hold it, with no margin
