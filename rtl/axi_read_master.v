@@ -172,7 +172,7 @@ module axi_read_master (
     wire [15:0] ring_position = fetch_index_q & ~(16'hffff << fetch_log2_q);
     wire [58:0] fetch_unit = fetch_base_q + {43'd0, ring_position};
     wire [57:0] index_line = index_base[63:6] + {50'd0, index_queue_q};
-    wire [2:0]  fetch_length = fetch_count_q[3:1] - {2'd0, !fetch_index_q[0] & !fetch_count_q[0]};
+    wire [2:0]  fetch_length = fetch_count_q[3:1] - {2'd0, !fetch_unit[0] & !fetch_count_q[0]};
 
     wire [57:0] issue_line = issue_index ? index_line : fetch_unit[58:1];
     wire [2:0]  issue_length = issue_index ? 3'd0 : fetch_length;
@@ -331,7 +331,7 @@ module axi_read_master (
                     id_queue_q[8*i +: 8] <= issue_index ? index_queue_q : fetch_queue_q;
                     id_slot_q[7*i +: 7] <= fetch_slot_q;
                     id_left_q[4*i +: 4] <= fetch_count_q;
-                    id_odd_q[i] <= fetch_index_q[0];
+                    id_odd_q[i] <= fetch_unit[0];
                 end else if (beat) begin
                     id_slot_q[7*i +: 7] <= head_slot + {5'd0, head_used};
                     id_left_q[4*i +: 4] <= head_left - {2'd0, head_used};

@@ -241,6 +241,8 @@ module pcg #(
         .ctrl_drain            (ctrl_drain),
         .active                (active),
         .poll_interval         (poll_interval),
+        .ring_base             (ring_base[11:5]),
+        .ring_shift            (ring_shift),
         .ctx_req_valid         (ctx_req_valid),
         .ctx_req_ready         (ctx_req_ready),
         .ctx_req_write         (ctx_req_write),

@@ -8,6 +8,8 @@ module queue_poller (
     input  wire         ctrl_drain,
     input  wire [255:0] active,
     input  wire [7:0]   poll_interval,
+    input  wire [11:5]  ring_base,
+    input  wire [4:0]   ring_shift,
     input  wire         ctx_req_valid,
     output wire         ctx_req_ready,
     input  wire         ctx_req_write,
@@ -117,7 +119,7 @@ module queue_poller (
     integer k;
 
     // state
-    reg [11:0]  cycle_count_q;
+    reg [19:0]  cycle_count_q;
     reg [95:0]  result_entries_q;
     reg [1:0]   result_write_q;
     reg [1:0]   result_read_q;
@@ -149,6 +151,7 @@ module queue_poller (
     reg         modify_retry_q;
     reg         modify_poll_q;
     reg [7:0]   modify_queue_q;
+    reg [6:0]   modify_page_q;
     reg [63:0]  modify_data_q;
     reg [7:0]   modify_fold_q;
     reg         modify_from_write_q;
@@ -175,13 +178,14 @@ module queue_poller (
     // free-running time, 16 cycles a unit
     always @(posedge clk) begin
         if (!reset_n) begin
-            cycle_count_q <= 12'd0;
+            cycle_count_q <= 20'd0;
         end else begin
-            cycle_count_q <= cycle_count_q + 12'd1;
+            cycle_count_q <= cycle_count_q + 20'd1;
         end
     end
 
-    wire [7:0] time_now = cycle_count_q[11:4];
+    wire [15:0] time_now = cycle_count_q[19:4];
+    wire [15:0] time_next = time_now + 16'd1;
 
     // producer index results
     wire        result_waiting = result_count_q != 3'd0;
@@ -211,6 +215,10 @@ module queue_poller (
 
     wire [7:0] turn_queue = take_retry ? fetch_claim_queue_q : (take_poll ? poll_next_q : round_next_q);
     wire [7:0] visit_queue = take_config ? ctx_req_queue : (take_result ? result_head[23:16] : turn_queue);
+
+    // the visited ring's start within its 4 KB page, in requests
+    wire [11:0] queue_offset = {4'd0, visit_queue} << ring_shift;
+    wire [6:0]  queue_page = ring_base[11:5] + queue_offset[11:5];
 
     assign ctx_req_ready = 1'b1;
 
@@ -353,6 +361,7 @@ module queue_poller (
         modify_retry_q <= take_retry;
         modify_poll_q <= take_poll;
         modify_queue_q <= visit_queue;
+        modify_page_q <= queue_page;
         modify_data_q[63:16] <= ctx_req_wdata[63:16];
         modify_data_q[15:0] <= take_config ? ctx_req_wdata[15:0] : result_head[15:0];
         modify_fold_q <= fold_value;
@@ -393,7 +402,7 @@ module queue_poller (
     wire [7:0]  credits = current[39:32];
     wire [3:0]  ring_log2 = current[43:40];
     wire        pending = current[44];
-    wire [7:0]  stamp = current[55:48];
+    wire [15:0] stamp = {current[63:56], current[55:48]};
 
     wire [8:0] credit_total = {1'b0, credits} + {1'b0, modify_fold_q};
     wire [7:0] credits_now = credit_total[8] ? 8'hff : credit_total[7:0];
@@ -402,14 +411,21 @@ module queue_poller (
 
     // fetch size
     wire [15:0] known = producer - fetch_pointer;
-    wire [2:0]  block_log2 = (ring_log2 > 4'd7) ? 3'd7 : ring_log2[2:0];
-    wire [7:0]  block_size = 8'd1 << block_log2;
-    wire [7:0]  block_left = block_size - (fetch_pointer[7:0] & (block_size - 8'd1));
+    wire [14:0] ring_mask = ~(15'h7fff << ring_log2);
+
+    // a fetch stops at the ring's end and at a 4 KB boundary of the bus address, since rings need not be aligned
+    wire       ring_near_end = &(fetch_pointer[14:3] | ~ring_mask[14:3]);
+    wire [3:0] ring_tail = (ring_log2 > 4'd2) ? 4'd8 : (4'd1 << ring_log2[1:0]);
+    wire [3:0] ring_left = ring_tail - {1'b0, fetch_pointer[2:0] & ring_mask[2:0]};
+    wire [6:0] page_position = modify_page_q + (fetch_pointer[6:0] & ring_mask[6:0]);
+    wire       page_near_end = &page_position[6:3];
+    wire [3:0] page_left = 4'd8 - {1'b0, page_position[2:0]};
 
     wire [7:0] room_known = at_least(|known[15:3], known[2:0]);
     wire [7:0] room_credits = at_least(|credits_now[7:3], credits_now[2:0]);
-    wire [7:0] room_block = at_least(|block_left[7:3], block_left[2:0]);
-    wire [7:0] room = room_known & room_credits & room_block;
+    wire [7:0] room_ring = ring_near_end ? at_least(ring_left[3], ring_left[2:0]) : 8'hff;
+    wire [7:0] room_page = page_near_end ? at_least(page_left[3], page_left[2:0]) : 8'hff;
+    wire [7:0] room = room_known & room_credits & room_ring & room_page;
 
     wire [7:0] room_slots = at_least(|slots_left[7:3], slots_left[2:0]);
 
@@ -426,8 +442,8 @@ module queue_poller (
     wire turn_visit = modify_valid_q & !modify_config_q & !modify_result_q;
     wire round_visit = turn_visit & !modify_poll_q;
     wire may_issue = modify_active & ctrl_enable & !ctrl_drain;
-    wire [7:0] elapsed = time_now - stamp;
-    wire poll_due = elapsed >= poll_interval;
+    wire [15:0] elapsed = time_now - stamp;
+    wire poll_due = elapsed >= {8'd0, poll_interval};
     wire drained = producer == fetch_pointer;
 
     // an index read waits while the offer register still holds a fetch of its queue, so it never reaches AR first
@@ -502,6 +518,9 @@ module queue_poller (
     wire [16:0] ring_size = 17'd1 << ring_log2;
     wire        result_taken = modify_result_q & modify_active & ({1'b0, result_ahead} <= ring_size);
 
+    // a written stamp is taken as the latest past time with its low 8 bits, so its age starts below 256 units
+    wire [7:0] written_stamp_upper = time_now[15:8] - {7'd0, modify_data_q[55:48] > time_now[7:0]};
+
     // new context
     reg [63:0] updated;
 
@@ -520,10 +539,12 @@ module queue_poller (
         end
         if (index_go) begin
             updated[44] = 1'b1;
-            updated[55:48] = time_now + 8'd1;
+            updated[55:48] = time_next[7:0];
+            updated[63:56] = time_next[15:8];
         end
         if (modify_write_q) begin
             updated = modify_data_q;
+            updated[63:56] = written_stamp_upper;
         end
     end
 
@@ -548,7 +569,8 @@ module queue_poller (
     end
 
     assign ctx_rsp_valid = write_valid_q & write_config_q;
-    assign ctx_rsp_rdata = write_data_q;
+    // the stamp's upper byte stays inside the block
+    assign ctx_rsp_rdata = {8'd0, write_data_q[55:0]};
 
     // the first queue that waits for a fetch holds the claim until a visit of its own fetches or wants nothing
     wire fetch_claim_active = active[fetch_claim_queue_q];
