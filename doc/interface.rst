@@ -411,8 +411,10 @@ request is looked up, whatever its queue.
    * - 63 to 39
      - ignored
 
-The IOMMU answers every request exactly once, in any order. A response whose tag matches no outstanding request
-is dropped. The base revision trusts the IOMMU and does not read the permission bits, which are stored with the
+The IOMMU answers every request exactly once, in any order. A request holds its tag from two cycles before it is
+first valid on ``iommu_req_valid``, and longer while ``iommu_req_ready`` is low, until its response is taken. A
+response with a held tag is that request's answer and one with any other tag is dropped, so the IOMMU must answer
+only requests that it has taken. The base revision trusts the IOMMU and does not read the permission bits, which are stored with the
 entry. The ECO revision reads the write permission (see Write permission). A response with the fault bit set writes no entry. The request that it answers is sent as an error
 descriptor with status 1, ``STATUS.IOMMU_FAULT`` is set, and the next parked request of the queue is looked up
 again.
@@ -446,7 +448,7 @@ Invalidation
 
 After every core reset, and when software writes ``CONTROL.INVALIDATE``, the block clears the valid bit of every
 entry. The sweep takes 256 cycles, during which ``STATUS.SWEEP_BUSY`` is 1 and no lookup starts. A request to the
-IOMMU that is outstanding when a sweep starts is marked. The response to a marked request is discarded whenever it
+IOMMU that holds its tag when a sweep starts is marked, even if the IOMMU has not taken it yet. The response to a marked request is discarded whenever it
 arrives, and the request is sent again after the sweep with a new tag. The first lookup after a sweep therefore
 never hits an entry from before it.
 
@@ -506,7 +508,9 @@ Doorbell
      - zero
 
 The block counts the descriptors of each queue as they leave on the descriptor link. A queue whose count reaches
-``DB_THRESHOLD`` gets a doorbell with exactly that count, and its count restarts from zero. A queue with a count
+``DB_THRESHOLD`` gets a doorbell with exactly that count, and its count restarts from zero. If ``DB_THRESHOLD`` is
+lowered below a queue's count, the count is kept until the queue's next descriptor, which sends the whole count with
+the count cause, or until its timeout. A queue with a count
 of at least one that has not reached the threshold gets a timeout doorbell with its count once its first counted
 descriptor is between ``DB_TIMEOUT`` and ``2 * DB_TIMEOUT + 2`` ticks old, plus at most 600 core cycles. A tick is
 one period of ``ref_clk``. No doorbell ever carries a count of zero. When a count flush and a timeout meet in one
@@ -588,7 +592,8 @@ Registers
      - ``CONTROL``
      - read/write
      - 0
-     - 0 ``ENABLE`` (visits run), 1 ``DRAIN`` (no new fetch or index read), 2 ``INVALIDATE`` (write 1 to start
+     - 0 ``ENABLE`` (fetches and index reads are issued; context accesses, returned indices and credit returns are
+       served whatever its value), 1 ``DRAIN`` (no new fetch or index read), 2 ``INVALIDATE`` (write 1 to start
        a sweep; reads 0)
    * - 0x002
      - ``STATUS``
@@ -647,8 +652,11 @@ Registers
      - 0
      - bits 5 to 0: code of descriptor byte ``i``
 
-``IDLE`` is 1 when no AXI read, IOMMU request, parked or staged request, or descriptor is in flight. Doorbell
-counts may still be waiting for their timeout.
+Bits that the table does not list read 0 and ignore writes.
+
+``IDLE`` is 1 when no sweep runs, no AXI read, IOMMU request, parked or staged request, or descriptor is in flight,
+and every descriptor sent has been counted for its doorbell. Counts that wait for their timeout and doorbells that
+wait for ``db_ready`` are not covered.
 
 Queue context
 ~~~~~~~~~~~~~
@@ -697,7 +705,9 @@ Meeting requests
        Returned credits not yet folded stay in the counter. Fetches issued before the write are not recalled.
    * - Stopping and restarting a queue
      - Software clears the queue's active bit, then reads the context until the index read pending bit is 0 and the
-       credits equal the configured number. Only then may it write a new context and set the bit again.
+       credits equal the configured number. Only then may it write a new context and set the bit again. After a write
+       to an active context, that number is the written credits plus those that were spent and not yet folded back
+       when the write took effect.
    * - A configuration write to a template in use
      - A descriptor whose lookup comes before the write has the old template, one after it the new. For a
        descriptor in flight at the time of the write either is correct.
@@ -721,7 +731,8 @@ Resets
 transaction survives the reset on either side. It asserts asynchronously and is released on the second rising edge
 of ``clk`` after ``rst_n`` rises. From the cycle in which ``rst_n`` falls until release, the block drives
 ``m_axi_arvalid``, ``m_axi_rready``, ``iommu_req_valid``, ``iommu_rsp_ready``, ``desc_valid``, ``db_valid``,
-``cfg_in_ready`` and ``cfg_out_valid`` low and ignores ``desc_credit_valid``. After release the registers hold their
+``cfg_in_ready`` and ``cfg_out_valid`` low and ignores ``desc_credit_valid``. ``desc_credit_valid`` is ignored at
+the release edge too, and a return is first taken at the next rising edge. After release the registers hold their
 reset values, the active bitmap is empty, every doorbell count is zero, and a sweep runs. Contexts and templates
 keep their contents. A word offered in the first cycle after release is accepted as soon as the block raises the
 matching ready.
