@@ -343,10 +343,11 @@ producer index, and advances its fetch index.
 Reads on the AXI port
 ~~~~~~~~~~~~~~~~~~~~~
 
-A request fetch reads at most 8 requests of one queue, all from one aligned block of ``min(2^RING_LOG2, 128)``
-requests, so that a fetch neither wraps the ring nor crosses a 4 KB boundary. Its address is the fetch index's
-ring offset rounded down to 64 bytes. An odd first index places the first request in bytes 63 to 32 of the first
-beat. The number of beats is ``(first index mod 2 + count + 1) / 2``, rounded down. Bytes of a beat that hold no
+A request fetch reads at most 8 requests of one queue. It ends at the last request of the ring and at the last
+request before a 4 KB boundary of the bus address, so that a fetch neither wraps the ring nor crosses a 4 KB
+boundary. Its address is the bus address of its first request rounded down to 64 bytes. When bit 5 of that bus
+address is 1, the first request lies in bytes 63 to 32 of the first beat, and otherwise in bytes 31 to 0. The
+number of beats is ``(h + count + 1) / 2``, rounded down, where ``h`` is that bit. Bytes of a beat that hold no
 requested request are ignored.
 
 An index read is one beat (``arlen`` 0) at ``INDEX_BASE + 64 * q``.
@@ -681,7 +682,7 @@ Queue context
    * - 55 to 48
      - time of the last index read, in units of 16 cycles
    * - 63 to 56
-     - zero
+     - zero: read as 0, and writes are ignored
 
 Contexts and templates are not reset. Software writes them before it makes a queue active. A context read first
 adds the queue's returned credits to the context and returns the sum.

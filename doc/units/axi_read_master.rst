@@ -44,8 +44,9 @@ issued, so a fetch that appears later goes out after them.
      - ``m_axi_araddr``
      - ``m_axi_arlen``
    * - fetch of ``n`` requests from index ``i``
-     - ``RING_BASE + queue * 2^RING_SHIFT + (i mod 2^RING_LOG2) * 32``, rounded down to 64
-     - ``(i mod 2 + n - 1) / 2``, rounded down
+     - the first request's address ``a = RING_BASE + queue * 2^RING_SHIFT + (i mod 2^RING_LOG2) * 32``, rounded
+       down to 64
+     - ``(a[5] + n - 1) / 2``, rounded down
    * - index read
      - ``INDEX_BASE + 64 * queue``
      - 0
@@ -97,11 +98,11 @@ In cycle 1 the R register presents the beat together with its ID's table entry:
      - reduced by the halves taken
    * - odd
      - 1
-     - bit 0 of the fetch index
+     - bit 5 of the first request's address
      - cleared
 
 The lower half of a beat is taken when ``odd`` is 0 and a request is left, and the upper half when one more request
-is left (or, for an odd first index, when any request is left). ``beat_slot0`` is the next slot, and ``beat_slot1``
+is left (or, for an odd first request, when any request is left). ``beat_slot0`` is the next slot, and ``beat_slot1``
 is the next slot plus one, or the next slot itself when only the upper half of the first beat is taken. An ID is
 free again in the cycle after its last beat leaves the R register, so a new read never reuses a table entry that a
 waiting beat still needs.

@@ -81,8 +81,11 @@ Fetch decision
 
 A round-robin or retry visit of an active queue fetches ``n = min(8, known, credits, left in block)`` requests, where
 ``known`` is the producer index minus the fetch index, ``credits`` is the context's credits plus the folded
-counter, and ``left in block`` counts the requests up to the end of the aligned block of ``min(2^RING_LOG2, 128)``
-requests. It fetches only when ``n`` is at least 1, the fetch offer register is free in the next cycle, no other
+counter, and ``left in block`` is the smaller of the requests left up to the end of the ring and those left up to
+the next 4 KB boundary of the bus address. The visit's first cycle adds bits 11 to 5 of ``RING_BASE`` and of
+``queue << RING_SHIFT`` and registers the sum, the ring's start within its 4 KB page in requests. The next cycle
+adds the fetch index's ring offset to it, so the page limit costs one 7-bit adder in the fetch decision.
+It fetches only when ``n`` is at least 1, the fetch offer register is free in the next cycle, no other
 queue holds the fetch claim, and the staging buffer has at least ``n`` free slots after any offer taken in this
 cycle. A fetch is never shortened to fit the free slots, because every read holds one of the 16 IDs for the whole
 read latency. The write-back deducts ``n`` credits and advances the fetch index by ``n``.
@@ -101,11 +104,14 @@ Index reads
 
 Index reads come only from poll visits. A poll visit issues one when the queue is active, its pending bit is 0, no
 counted index read belongs to the queue, the fetch offer register holds no fetch of the queue, the producer index
-equals the fetch index, and ``(time - stamp) mod 256`` is at least ``POLL_INTERVAL``. The write-back
-sets the pending bit and stores ``time + 1`` in the stamp field. The time is a 12-bit free-running cycle count
-whose upper 8 bits count units of 16 cycles, so two index reads of one queue are always more than
-``POLL_INTERVAL * 16`` cycles apart. After 4,096 cycles the time wraps, and a queue whose stamp is that old may wait
-up to one more interval.
+equals the fetch index, and ``(time - stamp) mod 2^16`` is at least ``POLL_INTERVAL``. The write-back
+sets the pending bit and stores ``time + 1`` in the stamp. The time is a 20-bit free-running cycle count whose
+upper 16 bits count units of 16 cycles, so two index reads of one queue are always more than
+``POLL_INTERVAL * 16`` cycles apart. The stamp has 16 bits: its lower byte is the context's stamp field and its
+upper byte is kept in context bits 63 to 56, which a context read returns as 0. A context write stores the upper
+byte that makes the stamp the latest time, up to now, with the written lower byte, so the written stamp's age
+starts below 256 units as the lower byte alone gives it. After ``2^20`` cycles the time wraps, and a queue whose
+stamp is that old may wait up to one more interval.
 
 Poll visits happen only while fewer than 4 index reads are counted and the index offer register is free in the next
 cycle, so no poll visit is lost for want of an offer register, and the poll pointer serves the queues in order. An
