@@ -28,7 +28,10 @@ core width, 45,017 / 167.940           4,965 sites, 268.110 um
 die                                    270.270 x 170.100 um
 =====================================  ====================
 
-The floorplan report (``build/flow/reports/floorplan.rpt``) gives these figures for each run. The
+This outline joined the targets when the RTL was frozen, and the settings hold its 622 rows and 4,965 sites
+(``CORE_ROWS``, ``CORE_SITES``), so a later netlist keeps it. The netlist of the RTL of commit 371cc03 has
+11,359 um2 of cells with scan flops and fills 52.10 % of that core. The floorplan report
+(``build/flow/reports/floorplan.rpt``) gives these figures for each run. The
 architecture's estimate of 6,350 um2 of cells gave a 238 x 149 um core. The netlist is larger, so the region
 starts of the floorplan table scale with the real width, while macros keep their size and channels their
 width.

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# core size from utilization and aspect ratio, on whole rows and sites
+# core size from utilization and aspect ratio, on whole rows and sites, unless the outline is frozen
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -42,6 +42,11 @@ set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 10
 set rows [expr {int(ceil(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+if {[info exists ::env(CORE_ROWS)]} {
+  set rows $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+  set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
 set margin $::env(CORE_MARGIN)
 

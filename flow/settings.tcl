@@ -60,6 +60,9 @@ set ::env(SLVT_MAX_SHARE) 0.35
 set ::env(CORE_UTILIZATION) 52
 set ::env(CORE_ASPECT_RATIO) [expr {1.0 / 1.6}]
 set ::env(CORE_MARGIN) 1.08
+# outline frozen with the RTL: the rows and sites that 52 % gave for the netlist of its freeze
+set ::env(CORE_ROWS) 622
+set ::env(CORE_SITES) 4965
 set ::env(PLACE_SITE) asap7sc7p5t
 set ::env(MACRO_PLACE_HALO) {1.0 1.0}
 set ::env(MACRO_BACK_GAP) 2.0
