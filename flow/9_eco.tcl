@@ -121,6 +121,22 @@ proc copies_of {name} {
 # less).
 set wire_ps_per_um 0.5
 set copy_arrivals [dict create]
+proc register_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
+set copy_slacks [dict create]
+proc copy_slack {net} {
+  set name [$net getName]
+  if {![dict exists $::copy_slacks $name]} {
+    dict set ::copy_slacks $name [net_slack $net]
+  }
+  dict get $::copy_slacks $name
+}
 proc copy_arrival {net} {
   set name [$net getName]
   if {![dict exists $::copy_arrivals $name]} {
@@ -142,6 +158,11 @@ proc copy_arrival {net} {
   }
   dict get $::copy_arrivals $name
 }
+# A branch also slows the copy's own sinks. A copy driven by a register, whose clock-to-output grows with the
+# load, or whose driver has less setup slack than the branch's wire may cost plus branch_margin_ps, is taken only
+# when no other copy qualifies: branches on the reset synchronizer's output, the earliest copy of the core reset,
+# had left the reset outputs 10 to 12 ps short.
+set branch_margin_ps 10.0
 proc nearest_copy {name near} {
   set best [list $name [net_place [$::block findNet $name] $near]]
   if {![llength $near] || [llength [copies_of $name]] == 1} {
@@ -149,6 +170,7 @@ proc nearest_copy {name near} {
   }
   lassign $near near_x near_y
   set best_cost ""
+  set best_spare 0
   foreach copy [copies_of $name] {
     set net [$::block findNet $copy]
     if {$net eq "NULL"} {
@@ -159,10 +181,13 @@ proc nearest_copy {name near} {
       continue
     }
     set distance [expr {abs([lindex $place 0] - $near_x) + abs([lindex $place 1] - $near_y)}]
-    set cost [expr {[copy_arrival $net] + $::wire_ps_per_um * $distance / double($::dbu)}]
-    if {$best_cost eq "" || $cost < $best_cost} {
+    set wire [expr {$::wire_ps_per_um * $distance / double($::dbu)}]
+    set cost [expr {[copy_arrival $net] + $wire}]
+    set spare [expr {![register_driven $net] && [copy_slack $net] >= $wire + $::branch_margin_ps}]
+    if {$best_cost eq "" || $spare > $best_spare || ($spare == $best_spare && $cost < $best_cost)} {
       set best [list $copy $place]
       set best_cost $cost
+      set best_spare $spare
     }
   }
   return $best
@@ -268,6 +293,19 @@ for {set round 0} {$round < 10} {incr round} {
           incr count
         }
       }
+    }
+    # The last gate of a cone aims at the registers that it feeds, which stay where they are and whose wire every
+    # path of the cone takes: averaged with its inputs, that gate of the STATUS read stood 27 um from its register.
+    set fed {}
+    foreach {pin ref} $connections {
+      if {$pin in {Y QN} && [dict exists $rewired_places [ref_name $ref]]} {
+        lappend fed {*}[dict get $rewired_places [ref_name $ref]]
+      }
+    }
+    if {[llength $fed]} {
+      set sum_x [tcl::mathop::+ {*}[lmap place $fed {lindex $place 0}]]
+      set sum_y [tcl::mathop::+ {*}[lmap place $fed {lindex $place 1}]]
+      set count [llength $fed]
     }
     if {$count} {
       dict set aims $name [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
@@ -416,8 +454,10 @@ puts [format "patch wire length, as the sum over cells of their nets' half perim
   [expr {$total_before / double($dbu)}] [expr {$total_after / double($dbu)}]]
 
 # Buffering: a new net that a spare gate drives over more than 20 um of half perimeter takes a free spare buffer
-# of the larger size, the one nearest the gate within reach, which then drives the net while the gate drives the
-# buffer alone.
+# of the larger size, which then drives the net while the gate drives the buffer alone. The buffer is the free
+# one with the least wire from the gate through it to the net's other pins, and none is taken that adds more than
+# detour_um to the net's half perimeter: the nearest free buffer had stood 31 um off the path of the STATUS read
+# and cost more than it saved. Nets are buffered in the order of their gates' slack, the least first.
 set buffer_master [lindex [lsort -dictionary [lsearch -all -inline $::env(SPARE_GROUP_CELLS) BUF*]] end]
 set long_span [expr {round(20.0 * $dbu)}]
 set buffered {}
@@ -444,12 +484,14 @@ foreach cell $cells {
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
       - [tcl::mathfunc::min {*}$ys]}]
     if {$span > $long_span} {
-      lappend buffered [list $name [ref_name $ref] $span]
+      lappend buffered [list $name [ref_name $ref] $span [lrange $points 1 end]]
     }
   }
 }
+set detour [expr {round(10.0 * $dbu)}]
+set buffered [lsort -real -index 3 [lmap entry $buffered {linsert $entry 3 [dict get $slacks [lindex $entry 0]]}]]
 foreach entry $buffered {
-  lassign $entry driver net_name span
+  lassign $entry driver net_name span slack sinks
   lassign [place_of [lindex [dict get $chosen $driver] 0]] driver_x driver_y
   set best ""
   foreach inst [dict get $free $buffer_master] {
@@ -458,14 +500,19 @@ foreach entry $buffered {
     }
     lassign [place_of $inst] x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set xs [concat $x [lmap point $sinks {lindex $point 0}]]
+    set ys [concat $y [lmap point $sinks {lindex $point 1}]]
+    set through [expr {$distance + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$distance <= $reach && ($best eq "" || $through < $best_through)} {
       set best $inst
       set best_distance $distance
+      set best_through $through
     }
   }
-  if {$best eq "" || $best_distance > $reach} {
-    puts [format "net %s spans %.1f um, but no free %s stands within reach of its driver" $net_name \
-      [expr {$span / double($dbu)}] $buffer_master]
+  if {$best eq "" || $best_through > $span + $detour} {
+    puts [format "net %s spans %.1f um, but no free %s within reach of its driver adds less than %.0f um" \
+      $net_name [expr {$span / double($dbu)}] $buffer_master [expr {$detour / double($dbu)}]]
     continue
   }
   set inner eco_buffered_$net_name
