@@ -395,7 +395,8 @@ scan-shift-case: $(RESULTS)/5_place.odb
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCES := $(ECO_DIR)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
-# sign-off takes twelve runs of a bench, so two base tests share one run of the ECO revision's bench
+# sign-off takes twelve runs of a bench and the base uses all of them, so two of its runs share one in the ECO
+# revision's bench
 ECO_RUNS := single,long_latency permission
 BENCH_SOURCES := $(wildcard tb/*.sv)
 

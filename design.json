@@ -64,14 +64,14 @@
       "+test=workload",
       "+test=single",
       "+test=long_latency",
-      "+test=latency",
+      "+test=latency,fetch_boundary",
       "+test=core_reset",
       "+test=ref_reset",
       "+test=index_race",
       "+test=credits",
       "+test=miss",
-      "+test=sweep",
-      "+test=restart",
+      "+test=sweep,poll_interval",
+      "+test=restart,packed_rings",
       "+test=config"
     ]
   },

@@ -678,7 +678,7 @@ Queue context
    * - 44
      - index read pending
    * - 47 to 45
-     - zero
+     - not used: kept as written
    * - 55 to 48
      - time of the last index read, in units of 16 cycles
    * - 63 to 56

@@ -1,52 +1,6 @@
---- a/tb/axi_memory_model.sv
-+++ b/tb/axi_memory_model.sv
-@@ -40,7 +40,8 @@
-   prng      random;
-   int       ready_phase;
- 
--  initial begin
-+  // the state of time zero, again for each test of a joined run
-+  function automatic void restart();
-     random = new(64'h0a11_0001);
-     current = null;
-     for (int i = 0; i < 16; i++)
-@@ -52,7 +53,10 @@
-     rid = '0;
-     rresp = '0;
-     rlast = 1'b0;
--  end
-+  endfunction
-+
-+  initial
-+    restart();
- 
-   function automatic void accept(bit [63:0] address, int id, int length);
-     axi_read read;
 --- a/tb/cfg_master.sv
 +++ b/tb/cfg_master.sv
-@@ -24,7 +24,8 @@
-   int        responses;
-   prng       random;
- 
--  initial begin
-+  // the state of time zero, again for each test of a joined run
-+  function automatic void restart();
-     random = new(64'hc_3333);
-     sending = null;
-     word_place = 0;
-@@ -34,7 +35,10 @@
-     in_data = '0;
-     in_last = 1'b0;
-     out_ready = 1'b0;
--  end
-+  endfunction
-+
-+  initial
-+    restart();
- 
-   function automatic void finish_packet(cfg_packet packet);
-     bit [31:0] head;
-@@ -51,6 +55,20 @@
+@@ -55,6 +55,20 @@
        if (packet.response.size() != 1)
          bench_fail($sformatf("error response %08h carries %0d data words", head, packet.response.size() - 1));
      end
@@ -67,30 +21,6 @@
      if (packet.checked) begin
        if (packet.response.size() != packet.expect_words.size())
          bench_fail($sformatf("response to %08h has %0d words, expected %0d", sent, packet.response.size(),
---- a/tb/iommu_model.sv
-+++ b/tb/iommu_model.sv
-@@ -20,7 +20,8 @@
-   int   presenting_tag;
-   prng  random;
- 
--  initial begin
-+  // the state of time zero, again for each test of a joined run
-+  function automatic void restart();
-     random = new(64'h10_1111);
-     presenting = 0;
-     presenting_injected = 0;
-@@ -28,7 +29,10 @@
-     req_ready = 1'b0;
-     rsp_valid = 1'b0;
-     rsp_data = '0;
--  end
-+  endfunction
-+
-+  initial
-+    restart();
- 
-   // the answer is fixed when the request arrives, so a later remap is not seen by it
-   function automatic bit [63:0] answer(int tag, bit [31:0] vpn);
 --- a/tb/pcg_bench_pkg.sv
 +++ b/tb/pcg_bench_pkg.sv
 @@ -129,6 +129,10 @@
@@ -104,7 +34,7 @@
    class pcg_board;
  
      pcg_model model;
-@@ -204,6 +208,16 @@
+@@ -207,6 +211,16 @@
      bit vpn_seen[bit [31:0]];
      bit vpn_translated[bit [31:0]];
  
@@ -121,7 +51,7 @@
      // expected descriptors, cached per queue
      int cache_epoch;
      int cached_epoch[256];
-@@ -259,6 +273,10 @@
+@@ -265,6 +279,10 @@
        map_window = 0;
        map_switch = 0;
        must_miss = 0;
@@ -132,7 +62,7 @@
      endfunction
  
      function longint key(int q, int index);
-@@ -322,6 +340,66 @@
+@@ -328,6 +346,66 @@
        iommu_warm.delete();
        must_miss = 1;
        cache_epoch++;
@@ -199,7 +129,7 @@
      endfunction
  
      function void sweep_started();
-@@ -595,10 +673,14 @@
+@@ -615,10 +693,14 @@
        if (must_miss && !vpn_seen.exists(vpn))
          bench_fail($sformatf("queue %0d request %0d translated without an IOMMU request after a sweep (page %08h)",
                               match, next_index[match] & 16'hffff, vpn));
@@ -233,7 +163,7 @@
    function automatic bit [31:0] header(bit [3:0] opcode, bit [3:0] status, bit [23:0] address);
      return {opcode, status, address};
    endfunction
-@@ -358,6 +366,23 @@
+@@ -374,6 +382,23 @@
        return page_table[vpn].frame;
      endfunction
  
@@ -257,7 +187,7 @@
      // descriptor
  
      function bit [511:0] descriptor(int q, int index, bit old_template, bit old_map);
-@@ -369,13 +394,11 @@
+@@ -385,13 +410,11 @@
        bit [511:0] result;
        request = request_at(q, index);
        virtual_address = request[47:0];
@@ -315,34 +245,20 @@
    function automatic int room(int q);
      int waiting;
      int space;
-@@ -815,9 +840,21 @@
-     figures.push_back($sformatf("FIGURE %s %0d", name, value));
-   endfunction
+@@ -819,6 +844,9 @@
+   int cycles_total;
  
-+  // figures of each test, named after it in a joined run
-+  int cycles_total;
-+
-+  function automatic void end_test(string prefix);
+   function automatic void end_test(string prefix);
 +    figure({prefix, "permission_fault_descriptors"}, board.permission_faults);
 +    figure({prefix, "permission_status_reads_judged"}, permission_reads_judged);
 +    figure({prefix, "permission_status_reads_open"}, permission_reads_open);
-+    if (prefix != "")
-+      figure({prefix, "cycles"}, int'(cycle));
-+    cycles_total += int'(cycle);
-+  endfunction
-+
-   task automatic finish_run();
-     finished = 1;
--    figure("cycles", int'(cycle));
-+    figure("cycles", cycles_total);
-     foreach (figures[i])
-       $display("%s", figures[i]);
-     foreach (rule_breaks[rule])
-@@ -2126,33 +2163,341 @@
+     if (prefix != "")
+       figure({prefix, "cycles"}, int'(cycle));
+     cycles_total += int'(cycle);
+@@ -2135,6 +2163,268 @@
      final_checks();
    endtask
  
--  string test_name;
 +  // STATUS.PERMISSION_FAULT as read, judged here rather than by the model
 +  task automatic flag_check(bit want, string when);
 +    bit [31:0] value;
@@ -350,9 +266,7 @@
 +    if (value[ST_PERMISSION] != want)
 +      bench_fail($sformatf("STATUS.PERMISSION_FAULT reads %0b %s, expected %0b", value[ST_PERMISSION], when, want));
 +  endtask
- 
--  initial begin
--    cycle = 0;
++
 +  // a clear, and a read offered in the cycle after its last word
 +  task automatic flag_clear(output cfg_packet write, output cfg_packet read);
 +    model.register_write(REG_STATUS, 32'h8);
@@ -607,39 +521,13 @@
 +    final_checks();
 +  endtask
 +
-+  // a joined test starts where both clocks have their phase of time zero, so that it runs as it would alone
-+  function automatic longint common_period_ps(longint a, longint b);
-+    longint x;
-+    longint y;
-+    longint rest;
-+    x = a;
-+    y = b;
-+    while (y != 0) begin
-+      rest = x % y;
-+      x = y;
-+      y = rest;
-+    end
-+    return a / x * b;
-+  endfunction
-+
-+  task automatic fresh_state();
-     ticks = 0;
--    errors = 0;
--    finished = 0;
-+    tick_cycle.delete();
-     core_released = 0;
-     release_next_edge = 0;
--    gating_armed = 0;
-     watchdog_cycles = 0;
--    release_count = 0;
-     ref_live_ns = 0.0;
-     ref_live = 0;
--    rst_n = 1'b1;
--    ref_rst_n = 1'b1;
-+    desc_offer_ticks = 0.0;
-+    iommu_last_tag = 0;
-+    iommu_last_vpn = 0;
-+    iommu_last_cycle = 0;
+   // rings on multiples of 64 that are not multiples of 4 KB, each fetch index set some requests short of the
+   // first 4 KB boundary of its ring's bus addresses
+   task automatic boundary_phase(bit [31:0] base_high, bit [31:0] base_low, int shift, int queues[$], int logs[$],
+@@ -2366,6 +2656,10 @@
+     iommu_last_tag = 0;
+     iommu_last_vpn = 0;
+     iommu_last_cycle = 0;
 +    iommu_answer_cycle = -1;
 +    iommu_answer_tag = -1;
 +    permission_reads_judged = 0;
@@ -647,122 +535,11 @@
      model = new(64'h5ada_c481);
      board = new(model);
      gpu_random = new(64'h6b0_0001);
-     knobs_default();
--    if (!$value$plusargs("watch=%d", watch_queue))
--      watch_queue = -1;
--    watch_iommu = $test$plusargs("watch_iommu");
--    if (!$value$plusargs("test=%s", test_name))
--      test_name = "workload";
--    note($sformatf("test %s, clock period %0d ps", test_name, high_ps + low_ps));
--    case (test_name)
-+  endtask
-+
-+  task automatic fresh_run();
-+    longint period_ps;
-+    longint origin_ps;
-+    longint now_ps;
-+    longint start_ps;
-+    gpu_on = 0;
-+    watchdog_cycles = 0;
-+    @(negedge clk);
-+    #0.1;
-+    rst_n = 1'b0;
-+    ref_rst_n = 1'b0;
-+    period_ps = longint'(high_ps + low_ps);
-+    origin_ps = common_period_ps(period_ps, 10000);
-+
-+    // other clock periods keep only the phase of clk
-+    if (origin_ps > 64'd50_000_000)
-+      origin_ps = period_ps;
-+    now_ps = longint'($realtime * 1000.0);
-+    start_ps = (now_ps / origin_ps + 1) * origin_ps;
-+    if (start_ps - now_ps < 64 * period_ps)
-+      start_ps += origin_ps;
-+    #(real'(start_ps - now_ps - 100) / 1000.0);
-+    fresh_state();
-+    u_axi.restart();
-+    u_iommu.restart();
-+    u_transport.restart();
-+    u_cfg.restart();
-+
-+    // the edge at the start makes it cycle 0
-+    cycle = '1;
-+    #0.1;
-+  endtask
-+
-+  task automatic run_test(string name);
-+    note($sformatf("test %s, clock period %0d ps", name, high_ps + low_ps));
-+    case (name)
-       "workload":     test_workload();
-       "single":       test_single();
-       "long_latency": test_long_latency();
-@@ -2165,8 +2510,44 @@
-       "sweep":        test_sweep();
-       "restart":      test_restart();
-       "config":       test_config();
--      default:        bench_fail($sformatf("unknown test %s", test_name));
-+      "permission":   test_permission();
-+      default:        bench_fail($sformatf("unknown test %s", name));
-     endcase
-+  endtask
-+
-+  string test_name;
-+  string test_names[$];
-+  int    name_start;
-+
-+  initial begin
-+    cycle = 0;
-+    errors = 0;
-+    finished = 0;
-+    gating_armed = 0;
-+    release_count = 0;
-+    rst_n = 1'b1;
-+    ref_rst_n = 1'b1;
-+    cycles_total = 0;
-+    fresh_state();
-+    if (!$value$plusargs("watch=%d", watch_queue))
-+      watch_queue = -1;
-+    watch_iommu = $test$plusargs("watch_iommu");
-+    if (!$value$plusargs("test=%s", test_name))
-+      test_name = "workload";
-+
-+    // a comma list runs its tests one after the other, each from its own reset and set-up
-+    name_start = 0;
-+    for (int i = 0; i <= test_name.len(); i++)
-+      if (i == test_name.len() || test_name[i] == ",") begin
-+        test_names.push_back(test_name.substr(name_start, i - 1));
-+        name_start = i + 1;
-+      end
-+    foreach (test_names[n]) begin
-+      if (n > 0)
-+        fresh_run();
-+      run_test(test_names[n]);
-+      end_test(test_names.size() > 1 ? {test_names[n], "_"} : "");
-+    end
-     finish_run();
-   end
- 
---- a/tb/transport_model.sv
-+++ b/tb/transport_model.sv
-@@ -25,7 +25,8 @@
-   int  last_cycle;
-   prng random;
- 
--  initial begin
-+  // the state of time zero, again for each test of a joined run
-+  function automatic void restart();
-     random = new(64'h7_2222);
-     rotation_place = 0;
-     valid_seen = 0;
-@@ -37,7 +38,10 @@
-     credit_valid = 1'b0;
-     credit_data = '0;
-     db_ready = 1'b0;
--  end
-+  endfunction
-+
-+  initial
-+    restart();
- 
-   function automatic int due_now(int q);
-     int count;
+@@ -2420,6 +2714,7 @@
+       "sweep":          test_sweep();
+       "restart":        test_restart();
+       "config":         test_config();
++      "permission":     test_permission();
+       "fetch_boundary": test_fetch_boundary();
+       "packed_rings":   test_packed_rings();
+       "poll_interval":  test_poll_interval();
