@@ -9,7 +9,8 @@ functional ECO's plan against the requirements, rows D1 to D8 from a reading of 
 rows Q1 to Q6 from a reading of the plan for release 1.2, which reads the hand-off as the NIC's top reads it, and
 rows T1 to T5 from a reading of the plan for release 2.0, which gives the base spare cells and makes the ECO a change
 of metal alone, all made in the same way. Rows U1 to U8 record the items of release 2.0 itself and the three items
-that the reading of release 1.2 left. Each row gives the failing case, its
+that the reading of release 1.2 left. Rows V1 to V4 record three faults of the frozen RTL, each shown at the ports
+by a failing testbench run, and what the ECO stage needed on the base laid out again with their mend. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it. A
 row whose run does not exist yet or fails is marked as a miss.
 
@@ -466,3 +467,33 @@ row whose run does not exist yet or fails is marked as a miss.
      - Traced to constants in the layout tool's written hold tables at those pins (+5.76/+6.08 and +5.14/+4.90 ps);
        kept listed as pessimism, not repaired.
      - ``make model-check`` (run r25; run r27); Integration, section Open items
+   * - V1
+     - A ring base that is a multiple of 64 but not of 4 KB (0x0000_6000_0000_0FC0, ``RING_SHIFT`` 12, a ring of
+       128): eight requests were fetched in one AR of four beats across 0x0000_6000_0000_1000, since the fetch was
+       bounded by an aligned block of ring offsets and the ring base was added afterwards.
+     - high
+     - A fetch ends at the ring's end and at the last request before a 4 KB boundary of the bus address; the
+       poller registers the ring's start within its page in the visit's first cycle.
+     - ``fetch_boundary`` and the AXI model's 4 KB check in every run
+   * - V2
+     - ``RING_SHIFT`` 5 puts an odd queue's ring 32 bytes into a line: the first request was taken from bytes 31 to
+       0 of the beat, because the half and the beat count followed bit 0 of the fetch index.
+     - high
+     - The half and the beat count follow bit 5 of the first request's bus address.
+     - ``packed_rings``
+   * - V3
+     - ``POLL_INTERVAL`` 255 with 256 active queues: the 8-bit stamp compare wrapped every 4,096 cycles, so a
+       queue was due only in the last unit of each lap and the last queue waited 262,144 cycles for its index read.
+     - medium
+     - A 16-bit stamp, whose upper byte is kept in context bits 63 to 56, which read 0 and ignore writes.
+     - ``poll_interval`` (every queue within two intervals)
+   * - V4
+     - On the base laid out again with V1 to V3, the ECO stage missed setup by 49.0 ps at the STATUS read of bit
+       3: the cone's last gate stood 27 um from its register, averaged with its inputs, and the nearest free spare
+       buffer stood 31 um off the path. Branches on the reset synchronizer's output left the reset outputs 11.7 ps
+       short.
+     - high
+     - The last gate of a cone aims at the registers it feeds, a spare buffer is chosen by the wire through it and
+       skipped above 10 um of detour, and no base signal is tapped on a register's output or on a copy without
+       slack for the branch.
+     - ECO stage and sign-off of ``pcg_eco`` (run r28)

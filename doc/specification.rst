@@ -399,11 +399,14 @@ Each counterexample found on a deliberately broken variant of the models is kept
 RTL freeze
 ----------
 
-The RTL of the base revision is frozen at commit 1688712. At that point the outline joined the targets: the die
-may not grow beyond 46,000 um2, the 270.27 x 170.10 um that 52 % starting utilization and 1.6 : 1 give for the
-frozen netlist. Its last two changes were the park buffer of 16 entries
-(design review, R6, with the failing testbench run ``miss``) and an equivalent rewrite of one register write in the
-poller, whose model the mutant check simulated wrongly (run r08). A later change of the RTL needs a reason from a
+The RTL of the base revision was first frozen at commit 1688712. At that point the outline joined the targets: the
+die may not grow beyond 46,000 um2, the 270.27 x 170.10 um that 52 % starting utilization and 1.6 : 1 give for the
+frozen netlist. The RTL is now frozen at commit 371cc03, which mends three faults that failing testbench runs
+showed (design review, V1 to V3): a fetch is laid out from the bus address rather than the ring offset, and the
+poll stamp has 16 bits. Its layout keeps the outline of the first freeze (Floorplan, section Core and die). Before the first freeze, the
+last two changes were the park buffer of 16 entries (design review, R6, with the failing testbench run ``miss``)
+and an equivalent rewrite of one register write in the poller, whose model the mutant check simulated wrongly (run
+r08). A later change of the RTL needs a reason from a
 sign-off report, a review row or a failing test, and is recorded in the runs folder.
 
 Functional ECO

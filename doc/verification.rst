@@ -43,15 +43,18 @@ Checks made in every run
        of one queue leave in ring order, each request once. A descriptor for a request that was never fetched fails.
        Faulting pages give status 1 with the bus address bytes zero.
    * - Fetches
-     - Each fetch starts at the block's fetch index, carries 1 to 8 requests within one aligned block of
-       ``min(2^RING_LOG2, 128)``, passes neither the producer index taken nor the credits left, and reads only its
-       ring. The beat count fixes the request count to within one, and the next fetch or descriptor fixes the rest.
+     - Each fetch starts at the block's fetch index, carries 1 to 8 requests, passes neither the end of its ring,
+       the last request before a 4 KB boundary of the bus address, the producer index taken nor the credits left,
+       and reads only its ring. Its queue is found from its address, and its first half from bit 5 of the first
+       request's bus address. The beat count fixes the request count to within one, and the next fetch or
+       descriptor fixes the rest.
    * - Index reads
      - At most one index read in flight per queue and four in all, none while the queue has known requests that are
        not fetched, none for an inactive queue, and none closer than ``16 * POLL_INTERVAL`` cycles while that check is
        armed. Index values are taken by the rule ``(p - fetch index) mod 2^16 <= 2^RING_LOG2``.
    * - AXI, IOMMU
-     - AR words are 64-byte aligned, size 6, burst INCR, length at most 4, with an ID that is free. No AR while
+     - AR words are 64-byte aligned, size 6, burst INCR, length at most 4, with an ID that is free, and no burst
+       crosses a 4 KB boundary. No AR while
        ``CONTROL.DRAIN`` is set or ``CONTROL.ENABLE`` is clear, after 16 cycles of grace. IOMMU requests have zero
        upper bits and a tag that is not open. At most 16 requests are open outside an invalidation. Where a run
        marks pages as held by their set, an IOMMU request for one of them fails.
@@ -186,7 +189,31 @@ Runs
      - ``axi_error_beats``
      - Interface, sections Configuration packets and Registers
 
-Every run also prints ``FIGURE cycles``.
+   * - ``fetch_boundary``
+     - Ring base 0x0000_6000_0000_0FC0 with ``RING_SHIFT`` 12, 14 queues with rings of 2 to 128 requests whose
+       fetch indices start 0 to 8 requests short of a 4 KB boundary of the bus address, bursts of 8 and 5 and then
+       random traffic; after a core reset the same with ring base 0x0000_6000_0123_4E40 and ``RING_SHIFT`` 13 on
+       8 queues with rings of 16 to 256 requests. At least 40 fetches must end at a 4 KB boundary.
+     - ``boundary_page_ends_0fc0``, ``boundary_page_ends``
+     - Interface, section Reads on the AXI port
+   * - ``packed_rings``
+     - ``RING_SHIFT`` 5, ring base 0x0000_8000_0000_0000, 12 odd and 4 even queues with rings of 2 to 64 requests,
+       queue 1 first with one request in bytes 63 to 32 of the line at the ring base, then bursts of 1 to 8 and
+       random traffic. Two rings cross a 4 KB boundary. At least 40 fetches must start in each half of a beat.
+     - ``packed_upper_half_starts``, ``packed_lower_half_starts``
+     - Interface, sections Rings and work requests and Reads on the AXI port
+   * - ``poll_interval``
+     - ``POLL_INTERVAL`` 255 with the interval check armed, all 256 queues active with rings of 8 and fetch index
+       equal to the producer index, odd queues written with ones in context bits 63 to 56 (which must read 0) and
+       two with ones in bits 47 to 45 (kept as written). From cycle 3,000 one request a queue, one every 16
+       cycles; each queue's next index read must come within 8,160 cycles (two intervals: one since its last read
+       and one for a round of the poll pointer over 256 queues).
+     - ``poll_longest_wait_cycles``, ``poll_index_reads``
+     - Interface, sections Reads on the AXI port and Queue context
+
+Every run also prints ``FIGURE cycles``. ``design.json`` lists twelve runs, the most that the sign-off command
+takes, so three of them join a second test: ``latency,fetch_boundary``, ``sweep,poll_interval`` and
+``restart,packed_rings`` (section The joined run).
 
 Model counterexamples
 ---------------------
@@ -269,8 +296,12 @@ Where the documents leave a choice, the bench takes these readings.
 Results
 -------
 
-On the RTL with the park buffer of 16 entries, all twelve runs pass in Verilator 5.046, in about 8 s of processor time
-together. The RTL with four park entries fails ``miss`` on its first part (design review, R6) and reaches only one
+On the RTL of commit 371cc03, all twelve runs pass in Verilator 5.046, in about 7 s of simulation together. The
+three tests added with it fail on the RTL before it: ``fetch_boundary`` with ``AR at 0000600000003fc0 with 5 beats
+crosses a 4 KB boundary``, ``packed_rings`` with a descriptor built from the wrong half of a beat (``descriptor
+matches no queue; nearest is queue 1 request 0``), and ``poll_interval`` with ``no index read of queue 13 within
+8160 cycles of its request at cycle 6224``. The figures of the other runs below were measured on that earlier RTL
+and its cycles and figures are the same on commit 371cc03. An RTL with four park entries fails ``miss`` on its first part (design review, R6) and reaches only one
 open miss at the parking limit, because the first queue fills the buffer.
 
 .. list-table::
@@ -329,6 +360,18 @@ open miss at the parking limit, because the first queue fills the buffer.
      - 0.46
      - 8,842
      - 19 error beats
+   * - ``fetch_boundary``
+     -
+     - 9,798
+     - 86 fetches end at a 4 KB boundary
+   * - ``packed_rings``
+     -
+     - 5,778
+     - 182 fetches start in the upper half of a beat, 143 in the lower
+   * - ``poll_interval``
+     -
+     - 17,176
+     - longest wait for an index read 4,333 cycles; 766 index reads
 
 With one lane the workload's goal is 450 descriptors per 1,000 cycles (specification, section Throughput). The bench
 does not judge the figure; sign-off compares it with the goal. The single-request and long-latency rates are
@@ -372,7 +415,7 @@ ECO revision
 ------------
 
 The bench of the ECO revision is the base bench with ``eco/tb.patch`` applied to a copy, next to the RTL patch
-(``make eco-sources``). The bench in ``tb/`` is unchanged and stays the bench of the base revision.
+(``make eco-sources``). The bench in ``tb/`` stays the bench of the base revision.
 
 Write permission in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,8 +492,8 @@ from 2 cycles before it on.
 The joined run
 ~~~~~~~~~~~~~~
 
-The sign-off command takes twelve runs of a bench, so ``single`` and ``long_latency`` share the run
-``+test=single,long_latency``. A comma list runs its tests one after the other. Before the second test the block and
+The sign-off command takes twelve runs of a bench, so in the ECO revision ``single`` and ``long_latency`` also
+share the run ``+test=single,long_latency``. A comma list runs its tests one after the other. Before the second test the block and
 its partners are held in reset, and the model, the scoreboard, the partners' state and every random seed return to
 their values at time zero. The test starts at the next multiple of 9.43 us, the common period of ``clk`` (943 ps) and
 ``ref_clk`` (10 ns), where both clocks have their phase of time zero, so that each test runs cycle for cycle as it
