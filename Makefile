@@ -82,7 +82,7 @@ $(RESULTS)/$(1).odb: $(RESULTS)/$(1).sha
 	$$(call layout_stage,$(3),$(LOGS)/$(1).log)
 endef
 
-$(eval $(call stage_rules,1_floorplan,$(NETLIST),flow/1_floorplan.tcl))
+$(eval $(call stage_rules,1_floorplan,$(NETLIST) tests/cases/release_1_2_abstract_pins.txt,flow/1_floorplan.tcl))
 $(eval $(call stage_rules,2_pdn,$(RESULTS)/1_floorplan.odb,flow/2_pdn.tcl))
 $(eval $(call stage_rules,3_scan,$(RESULTS)/2_pdn.odb,flow/3_scan.tcl))
 $(eval $(call stage_rules,4_gplace,$(RESULTS)/3_scan.odb flow/spares.tcl,flow/4_gplace.tcl))

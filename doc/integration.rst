@@ -1034,7 +1034,7 @@ Open items
 - The models read 5.55 ps and 5.16 ps pessimistic in hold at ``desc_credit_valid`` and ``iommu_rsp_valid`` at SS
   (release 1.2's views), traced to constants in the hold tables that the layout tool writes at those pins
   (+5.76/+6.08 and +5.14/+4.90 ps); they are kept as pessimism (section Timing models against flat timing).
-- Hold at FF keeps @@HOLD_FF@@ in sign-off, above the goal of 6 ps by little, and the SRAM inputs' figure rests on
+- Hold at FF keeps +7.4 ps in sign-off (run r28), above the goal of 6 ps by little, and the SRAM inputs' figure rests on
   typical views. The context top holds it flat, but a top whose neighbours are clocked later than 350 ps after the
   pin at SS, or whose edge at the pin is slower, must judge hold into and out of the block in its own flat timing.
 - The block's constraints take the port budgets from a reference register's late arrival, about 26 ps after the

@@ -437,11 +437,12 @@ inputs are tied low and its outputs are open. The ECO is a scripted stage on the
    gate, onto the kinds of the spare groups.
 #. ``flow/9_eco.tcl`` gives each mapped gate a free spare of its kind and each new register a spare flop, nearest
    the place that its nets pull it to (for the last gate of a cone, the registers that it feeds) and in order of
-   the slack of the base nets that it reads, and improves the choice by the length of its wires. It takes each base
+   the slack of the base nets that it reads, registers first so that the gates settle around their flops, and
+   improves the choice by the length of its wires. It takes each base
    signal that a spare reads from the copy of it that reaches the spare first (such as one net of a buffer tree),
    but not from a register's output or from a copy whose slack a branch could use up. It puts a spare buffer on
    each new net that spans more than 20 um, the free one with the least wire through it and none that adds more
-   than 10 um, and rewires them. No cell is created, removed, resized or moved, and the old cone's dead gates stay
+   than 10 um or half the net's span, and rewires them. No cell is created, removed, resized or moved, and the old cone's dead gates stay
    where they are.
 #. ``flow/eco_route.tcl`` routes the changed nets on M2 to M4 in a session of its own, which holds every other net's
    wiring as special wiring. A base net that gains pins keeps its wiring and gets a branch from the nearest point

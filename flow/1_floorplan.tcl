@@ -229,7 +229,40 @@ set middle [expr {($x0 + $x1) / 2}]
 set_io_pin_constraint -pin_names [ports_matching {cfg_*}] -region bottom:$x0-$middle
 set_io_pin_constraint -pin_names [ports_matching {scan_*}] -region bottom:$middle-$x1
 
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2.0
+# Pins frozen with a release keep its shapes, since the NIC's top is drawn against them; the pin placer would move
+# them with any change of the netlist.
+if {[info exists ::env(FROZEN_PINS)]} {
+  set tech [[ord::get_db] getTech]
+  set frozen 0
+  set table [open $::env(FROZEN_PINS)]
+  while {[gets $table line] >= 0} {
+    if {[lindex $line 0] ne "shape" || [lindex $line 2] in {VDD VSS}} {
+      continue
+    }
+    lassign $line - - name - layer_name - x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "frozen pin $name is not a port of the design"
+    }
+    if {[llength [$bterm getBPins]]} {
+      error "frozen pin $name has more than one shape"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus FIRM
+    incr frozen
+  }
+  close $table
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+      error "port [$bterm getName] has no frozen pin"
+    }
+  }
+  puts $report [format "pins                       %10d frozen from %s" $frozen $::env(FROZEN_PINS)]
+} else {
+  place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2.0
+}
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -241,77 +241,86 @@ foreach row $eco_rewires {
     dict lappend rewired_places [ref_name $ref] [list $x $y]
   }
 }
-for {set round 0} {$round < 10} {incr round} {
-  set new_places [dict create]
-  foreach cell $cells {
-    lassign $cell name master kind connections
-    foreach {pin ref} $connections {
-      if {[lindex $ref 0] eq "new" && [dict exists $aims $name]} {
-        dict lappend new_places [ref_name $ref] [dict get $aims $name]
+set fixed_aims [dict create]
+proc settle_aims {} {
+  uplevel #0 {
+    for {set round 0} {$round < 10} {incr round} {
+      set new_places [dict create]
+      foreach cell $cells {
+        lassign $cell name master kind connections
+        foreach {pin ref} $connections {
+          if {[lindex $ref 0] eq "new" && [dict exists $aims $name]} {
+            dict lappend new_places [ref_name $ref] [dict get $aims $name]
+          }
+        }
       }
-    }
-  }
-  foreach cell $cells {
-    lassign $cell name master kind connections
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    set near [expr {[dict exists $aims $name] ? [dict get $aims $name] : {}}]
-    # a base signal with copies is taken near the mean of the cell's other connections, where there are any
-    set others {}
-    foreach {pin ref} $connections {
-      if {[lindex $ref 0] eq "base" && [llength [copies_of [ref_name $ref]]] == 1} {
-        lappend others [net_place [$block findNet [ref_name $ref]] $near]
-      } elseif {[lindex $ref 0] eq "new" && [dict exists $new_places [ref_name $ref]]} {
-        lappend others {*}[dict get $new_places [ref_name $ref]]
-      }
-      if {$pin in {Y QN} && [dict exists $rewired_places [ref_name $ref]]} {
-        lappend others {*}[dict get $rewired_places [ref_name $ref]]
-      }
-    }
-    set others [lsearch -all -inline -not -exact $others {}]
-    if {[llength $others]} {
-      set copy_near [list [expr {round([tcl::mathop::+ {*}[lmap place $others {lindex $place 0}]] / double([llength $others]))}] \
-        [expr {round([tcl::mathop::+ {*}[lmap place $others {lindex $place 1}]] / double([llength $others]))}]]
-    } else {
-      set copy_near $near
-    }
-    foreach {pin ref} $connections {
-      set places {}
-      if {[lindex $ref 0] eq "base"} {
-        lappend places [base_place [ref_name $ref] [expr {[llength [copies_of [ref_name $ref]]] > 1 ? $copy_near : $near}]]
-      } elseif {[dict exists $new_places [ref_name $ref]]} {
-        set places [dict get $new_places [ref_name $ref]]
-      }
-      if {$pin in {Y QN} && [dict exists $rewired_places [ref_name $ref]]} {
-        lappend places {*}[dict get $rewired_places [ref_name $ref]]
-      }
-      foreach place $places {
-        if {[llength $place]} {
-          set sum_x [expr {$sum_x + [lindex $place 0]}]
-          set sum_y [expr {$sum_y + [lindex $place 1]}]
-          incr count
+      foreach cell $cells {
+        lassign $cell name master kind connections
+        if {[dict exists $fixed_aims $name]} {
+          continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        set near [expr {[dict exists $aims $name] ? [dict get $aims $name] : {}}]
+        # a base signal with copies is taken near the mean of the cell's other connections, where there are any
+        set others {}
+        foreach {pin ref} $connections {
+          if {[lindex $ref 0] eq "base" && [llength [copies_of [ref_name $ref]]] == 1} {
+            lappend others [net_place [$block findNet [ref_name $ref]] $near]
+          } elseif {[lindex $ref 0] eq "new" && [dict exists $new_places [ref_name $ref]]} {
+            lappend others {*}[dict get $new_places [ref_name $ref]]
+          }
+          if {$pin in {Y QN} && [dict exists $rewired_places [ref_name $ref]]} {
+            lappend others {*}[dict get $rewired_places [ref_name $ref]]
+          }
+        }
+        set others [lsearch -all -inline -not -exact $others {}]
+        if {[llength $others]} {
+          set copy_near [list [expr {round([tcl::mathop::+ {*}[lmap place $others {lindex $place 0}]] / double([llength $others]))}] \
+            [expr {round([tcl::mathop::+ {*}[lmap place $others {lindex $place 1}]] / double([llength $others]))}]]
+        } else {
+          set copy_near $near
+        }
+        foreach {pin ref} $connections {
+          set places {}
+          if {[lindex $ref 0] eq "base"} {
+            lappend places [base_place [ref_name $ref] [expr {[llength [copies_of [ref_name $ref]]] > 1 ? $copy_near : $near}]]
+          } elseif {[dict exists $new_places [ref_name $ref]]} {
+            set places [dict get $new_places [ref_name $ref]]
+          }
+          if {$pin in {Y QN} && [dict exists $rewired_places [ref_name $ref]]} {
+            lappend places {*}[dict get $rewired_places [ref_name $ref]]
+          }
+          foreach place $places {
+            if {[llength $place]} {
+              set sum_x [expr {$sum_x + [lindex $place 0]}]
+              set sum_y [expr {$sum_y + [lindex $place 1]}]
+              incr count
+            }
+          }
+        }
+        # The last gate of a cone aims at the registers that it feeds, which stay where they are and whose wire every
+        # path of the cone takes: averaged with its inputs, that gate of the STATUS read stood 27 um from its register.
+        set fed {}
+        foreach {pin ref} $connections {
+          if {$pin in {Y QN} && [dict exists $rewired_places [ref_name $ref]]} {
+            lappend fed {*}[dict get $rewired_places [ref_name $ref]]
+          }
+        }
+        if {[llength $fed]} {
+          set sum_x [tcl::mathop::+ {*}[lmap place $fed {lindex $place 0}]]
+          set sum_y [tcl::mathop::+ {*}[lmap place $fed {lindex $place 1}]]
+          set count [llength $fed]
+        }
+        if {$count} {
+          dict set aims $name [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
         }
       }
     }
-    # The last gate of a cone aims at the registers that it feeds, which stay where they are and whose wire every
-    # path of the cone takes: averaged with its inputs, that gate of the STATUS read stood 27 um from its register.
-    set fed {}
-    foreach {pin ref} $connections {
-      if {$pin in {Y QN} && [dict exists $rewired_places [ref_name $ref]]} {
-        lappend fed {*}[dict get $rewired_places [ref_name $ref]]
-      }
-    }
-    if {[llength $fed]} {
-      set sum_x [tcl::mathop::+ {*}[lmap place $fed {lindex $place 0}]]
-      set sum_y [tcl::mathop::+ {*}[lmap place $fed {lindex $place 1}]]
-      set count [llength $fed]
-    }
-    if {$count} {
-      dict set aims $name [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
-    }
   }
 }
+settle_aims
 foreach cell $cells {
   if {![dict exists $aims [lindex $cell 0]]} {
     error "patch cell [lindex $cell 0] connects to nothing placed"
@@ -334,37 +343,63 @@ foreach {region patterns contents} $::env(SPARE_DENSE_REGIONS) {
   }
 }
 
+proc place_of {inst} {
+  lassign [$inst getLocation] x y
+  list $x $y
+}
+
 # Spares are chosen in order of the slack of the base nets that a cell reads, the least first, each the free
 # spare of its kind nearest its aim, and none beyond the reach of the change.
 set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
 set order [lsort -real -index 1 [lmap cell $cells {list $cell [dict get $slacks [lindex $cell 0]]}]]
 set chosen [dict create]
 set used {}
-foreach entry $order {
-  lassign [lindex $entry 0] name master kind connections
-  lassign [dict get $aims $name] aim_x aim_y
-  set best ""
-  set best_distance ""
-  foreach inst [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
-    if {$inst in $used} {
+# Registers take their spare flops first. Their places then hold like a base register's, and the gates settle
+# again around them, so that the last gate of a cone stands by its flop: chosen after the gates, the fault event's
+# flop stood 54 um from the gate that fed it.
+foreach pass {register logic} {
+  foreach entry $order {
+    lassign [lindex $entry 0] name master kind connections
+    if {($pass eq "register") != ($kind eq "register")} {
       continue
     }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+    lassign [dict get $aims $name] aim_x aim_y
+    set best ""
+    set best_distance ""
+    foreach inst [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
+      if {$inst in $used} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
     }
+    # Spare flops stand only in the dense groups, so a register may reach twice as far for one.
+    set limit [expr {$master eq $::env(SPARE_FLOP_CELL) ? 2 * $reach : $reach}]
+    if {$best eq "" || $best_distance > $limit} {
+      set what [expr {$best eq "" ? "none is left" : [format "the nearest is %.1f um away" [expr {$best_distance / double($dbu)}]]}]
+      error [format "patch cell %s (%s) has no free spare within %.0f um of %.1f, %.1f um: %s" $name $master \
+        [expr {$limit / double($dbu)}] [expr {$aim_x / double($dbu)}] [expr {$aim_y / double($dbu)}] $what]
+    }
+    lappend used $best
+    dict set chosen $name [list $best $best_distance]
   }
-  # Spare flops stand only in the dense groups, so a register may reach twice as far for one.
-  set limit [expr {$master eq $::env(SPARE_FLOP_CELL) ? 2 * $reach : $reach}]
-  if {$best eq "" || $best_distance > $limit} {
-    set what [expr {$best eq "" ? "none is left" : [format "the nearest is %.1f um away" [expr {$best_distance / double($dbu)}]]}]
-    error [format "patch cell %s (%s) has no free spare within %.0f um of %.1f, %.1f um: %s" $name $master \
-      [expr {$limit / double($dbu)}] [expr {$aim_x / double($dbu)}] [expr {$aim_y / double($dbu)}] $what]
+  if {$pass eq "register"} {
+    foreach cell $cells {
+      lassign $cell name master kind connections
+      if {$kind ne "register"} {
+        continue
+      }
+      set place [place_of [lindex [dict get $chosen $name] 0]]
+      dict set fixed_aims $name 1
+      dict set aims $name $place
+      dict lappend rewired_places [ref_name [dict get $connections D]] $place
+    }
+    settle_aims
   }
-  lappend used $best
-  dict set chosen $name [list $best $best_distance]
 }
 
 # Refinement: in rounds, each cell moves to the free spare of its kind, within reach of its aim, that makes the
@@ -378,10 +413,6 @@ foreach cell $cells {
       dict lappend members [ref_name $ref] $name
     }
   }
-}
-proc place_of {inst} {
-  lassign [$inst getLocation] x y
-  list $x $y
 }
 proc wire_cost {name connections place} {
   set cost 0
@@ -456,8 +487,9 @@ puts [format "patch wire length, as the sum over cells of their nets' half perim
 # Buffering: a new net that a spare gate drives over more than 20 um of half perimeter takes a free spare buffer
 # of the larger size, which then drives the net while the gate drives the buffer alone. The buffer is the free
 # one with the least wire from the gate through it to the net's other pins, and none is taken that adds more than
-# detour_um to the net's half perimeter: the nearest free buffer had stood 31 um off the path of the STATUS read
-# and cost more than it saved. Nets are buffered in the order of their gates' slack, the least first.
+# 10 um or half the span to the net's half perimeter: the nearest free buffer had stood 31 um off the path of the
+# STATUS read and cost more than it saved, while an unbuffered OAI21x1 left on 31 fF cost 138 ps. Nets are
+# buffered in the order of their gates' slack, the least first.
 set buffer_master [lindex [lsort -dictionary [lsearch -all -inline $::env(SPARE_GROUP_CELLS) BUF*]] end]
 set long_span [expr {round(20.0 * $dbu)}]
 set buffered {}
@@ -510,9 +542,9 @@ foreach entry $buffered {
       set best_through $through
     }
   }
-  if {$best eq "" || $best_through > $span + $detour} {
+  if {$best eq "" || $best_through > $span + max($detour, $span / 2)} {
     puts [format "net %s spans %.1f um, but no free %s within reach of its driver adds less than %.0f um" \
-      $net_name [expr {$span / double($dbu)}] $buffer_master [expr {$detour / double($dbu)}]]
+      $net_name [expr {$span / double($dbu)}] $buffer_master [expr {max($detour, $span / 2) / double($dbu)}]]
     continue
   }
   set inner eco_buffered_$net_name

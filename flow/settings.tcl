@@ -63,6 +63,8 @@ set ::env(CORE_MARGIN) 1.08
 # outline frozen with the RTL: the rows and sites that 52 % gave for the netlist of its freeze
 set ::env(CORE_ROWS) 622
 set ::env(CORE_SITES) 4965
+# pins frozen with the outline: the shapes of release 1.2's abstract, which every later release keeps
+set ::env(FROZEN_PINS) tests/cases/release_1_2_abstract_pins.txt
 set ::env(PLACE_SITE) asap7sc7p5t
 set ::env(MACRO_PLACE_HALO) {1.0 1.0}
 set ::env(MACRO_BACK_GAP) 2.0
