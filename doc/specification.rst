@@ -438,7 +438,7 @@ inputs are tied low and its outputs are open. The ECO is a scripted stage on the
 #. ``flow/9_eco.tcl`` gives each mapped gate a free spare of its kind and each new register a spare flop, nearest
    the place that its nets pull it to (for the last gate of a cone, the registers that it feeds) and in order of
    the slack of the base nets that it reads, registers first so that the gates settle around their flops, and
-   improves the choice by the length of its wires. It takes each base
+   improves the choice by the length of its wires, leaving the last gate of each cone by its registers. It takes each base
    signal that a spare reads from the copy of it that reaches the spare first (such as one net of a buffer tree),
    but not from a register's output or from a copy whose slack a branch could use up. It puts a spare buffer on
    each new net that spans more than 20 um, the free one with the least wire through it and none that adds more

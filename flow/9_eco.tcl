@@ -439,18 +439,31 @@ proc wire_cost {name connections place} {
 }
 set total_before 0
 set total_after 0
+# The last gate of a cone keeps the spare by its registers, since trading its output wire for its input wire
+# gains nothing in length and costs a buffer: the descriptor status's inverter had moved 24 um off its flop.
+proc feeds_registers {connections} {
+  foreach {pin ref} $connections {
+    if {$pin in {Y QN} && [dict exists $::rewired_places [ref_name $ref]]} {
+      return 1
+    }
+  }
+  return 0
+}
 for {set round 0} {$round < 4} {incr round} {
   set moves 0
   foreach cell $cells {
     lassign $cell name master kind connections
     lassign [dict get $chosen $name] current
+    if {$round == 0} {
+      incr total_before [wire_cost $name $connections [place_of $current]]
+    }
+    if {$kind eq "logic" && [feeds_registers $connections]} {
+      continue
+    }
     lassign [dict get $aims $name] aim_x aim_y
     set limit [expr {$master eq $::env(SPARE_FLOP_CELL) ? 2 * $reach : $reach}]
     set best $current
     set best_cost [wire_cost $name $connections [place_of $current]]
-    if {$round == 0} {
-      incr total_before $best_cost
-    }
     foreach inst [dict get $free $master] {
       if {$inst in $used} {
         continue
