@@ -9,8 +9,9 @@ functional ECO's plan against the requirements, rows D1 to D8 from a reading of 
 rows Q1 to Q6 from a reading of the plan for release 1.2, which reads the hand-off as the NIC's top reads it, and
 rows T1 to T5 from a reading of the plan for release 2.0, which gives the base spare cells and makes the ECO a change
 of metal alone, all made in the same way. Rows U1 to U8 record the items of release 2.0 itself and the three items
-that the reading of release 1.2 left. Rows V1 to V4 record three faults of the frozen RTL, each shown at the ports
-by a failing testbench run, and what the ECO stage needed on the base laid out again with their mend. Each row gives the failing case, its
+that the reading of release 1.2 left. Rows V1 to V5 record three faults of the frozen RTL, each shown at the ports
+by a failing testbench run, and what the ECO stage and the floorplan needed on the base laid out again with their
+mend. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow run that covers it. A
 row whose run does not exist yet or fails is marked as a miss.
 
@@ -497,3 +498,10 @@ row whose run does not exist yet or fails is marked as a miss.
        skipped above 10 um of detour, and no base signal is tapped on a register's output or on a copy without
        slack for the branch.
      - ECO stage and sign-off of ``pcg_eco`` (run r28)
+   * - V5
+     - The mended netlist, 51 um2 larger, made the die 270.81 x 170.10 um at 52 %, over the 46,000 um2 of the
+       targets, and the pin placer moved 1,316 of the 1,442 signal pins that the NIC's top is drawn against.
+     - high
+     - The outline is held by the rows and sites of the first freeze, and every signal pin is placed at its shape
+       in release 1.2's abstract.
+     - floorplan check (52.10 %), sign-off goals, abstract compare of both revisions (run r28)

@@ -96,6 +96,12 @@ edge of 163 um holds 597 pins in over 2,900 slots, and the IOMMU window 312 slot
 puts the descriptor and doorbell pins between y = 26.8 and 123.1 um, next to the logic that
 drives them (run r11; the Integration document lists every interface's span).
 
+The pins are frozen with the outline. The pin placer drew them in these windows up to release 1.2, and since
+then the floorplan stage places every signal pin at its shape in release 1.2's abstract
+(``tests/cases/release_1_2_abstract_pins.txt``, set as ``FROZEN_PINS``), so that the NIC's top keeps its wiring
+when the netlist changes. It stops on a port without a frozen pin and on a frozen pin that is not a port. The
+pin placer would have moved 1,316 of the 1,442 signal pins for the RTL of commit 371cc03 (run r28).
+
 Clock entry
 -----------
 

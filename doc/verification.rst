@@ -377,7 +377,8 @@ With one lane the workload's goal is 450 descriptors per 1,000 cycles (specifica
 does not judge the figure; sign-off compares it with the goal. The single-request and long-latency rates are
 reported, not judged.
 
-The sign-off's coverage check gave 99.4 % of lines and 98.2 % of branches over these runs on commit 6faa9cc.
+The sign-off's coverage check gave 99.4 % of lines and 98.2 % of branches over these runs on commit 6faa9cc, and
+the same over the twelve runs of commit 834f216 (run r28).
 
 Spare cells in the netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,7 +408,7 @@ Not checked
   above.
 - Permission bits are given random values and not judged, since the base revision does not read them.
 - Under the sign-off's mutant check the runs catch 28 of the 30 mutants drawn over all modules and all 20 drawn in
-  control logic. Two survive. The read enable of the odd context bank held high was not found to change any port.
+  control logic (run r28, as before). Two survive. The read enable of the odd context bank held high was not found to change any port.
   The tick synchronizer's output inverted adds one tick right after a core reset, which only moves the phase of the
   epochs, because no descriptor can be counted before the first sweep ends.
 

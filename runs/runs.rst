@@ -408,3 +408,73 @@ r17 on, slack marked "flow" is the flow's own extracted figure and the rest is t
      - 0
      - 74,920
      - 12,389
+   * - r28, base on the mended RTL, outline held, pins by the placer
+     - 7257d9e
+     - GDS, sign-off
+     - +24.9
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 75,210
+     - 12,410
+   * - r28, ECO stage of release 2.0 on that base (flow)
+     - 7257d9e
+     - GDS
+     - -49.0
+     - -83.6
+     - +7.4
+     - 0
+     - 0
+     - 75,210
+     - 12,410
+   * - r28, ECO stage with the last gate aimed at its registers (flow; partial sign-off +2.2)
+     - 4b2cb7a
+     - GDS
+     - +0.8
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 75,210
+     - 12,410
+   * - r28, base with frozen pins (flow)
+     - 3eb5272
+     - GDS
+     - +11.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 77,040
+     - 12,507
+   * - r28, ECO stage of 4b2cb7a on that base (flow)
+     - 3eb5272
+     - GDS
+     - -54.6
+     - -54.6
+     - +7.1
+     - 0
+     - 0
+     - 77,040
+     - 12,507
+   * - r28, release 2.1, ``pcg``, SIGNOFF PASS
+     - 834f216, clean clone
+     - GDS
+     - +12.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 77,040
+     - 12,507
+   * - r28, release 2.1, ``pcg_eco``, SIGNOFF PASS, 0 cells added or moved
+     - 834f216, clean clone
+     - GDS
+     - +12.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 77,040
+     - 12,507
