@@ -11,7 +11,12 @@ testbench's workload run measures 500 descriptors per 1,000 cycles (run r21, as 
 
 For each revision the hand-off is the layout (GDS), an abstract (LEF), timing models at the slow, typical and fast
 corners (Liberty), the routed netlist (Verilog) with its parasitics (SPEF), and the constraints of the modes
-``func`` and ``shift`` (SDC). Release 2.0 gives the base spare cells and makes the ECO revision a change of M1 to
+``func`` and ``shift`` (SDC). Release 2.1 is run r28, ``make signoff`` on a clean clone of commit 834f216. Its RTL
+mends the layout of a fetch and the poll stamp (Interface, sections Reads on the AXI port and Queue context), so
+both revisions are laid out again: their GDS, netlists, parasitics and models change, while the outline, the pins
+and their shapes are those of release 1.2, which the floorplan now places from release 1.2's abstract. The
+sections below give run r28's figures where they name it; a figure that names an earlier run was measured on the
+layouts of that release. Release 2.0 gives the base spare cells and makes the ECO revision a change of M1 to
 M4 and their vias on them (section ECO revision); its GDS, netlists, parasitics and models change, while its pins,
 their shapes and the outline are those of release 1.2. Release 1.2 is run r24, ``make signoff`` on a clean clone of commit 54d4c25. Its
 layout and views are those of release 1.1 but for the timing models, which carry stated margins (section Timing
@@ -817,8 +822,10 @@ the clear arc or its maximum exceeds 943 ps. Its bad cases are the arcs left dis
 1,000 ps. In run r23 the maximum at SS is 725.3 ps alone and 734.5 ps flat (``desc_valid``, 20 um of wire further),
 and the minimum at FF 262.0 ps alone and 274.2 ps flat (``iommu_req_valid``); the ECO revision is within 0.1 ps. On
 release 2.0's layout (run r25) the maximum at SS is 735.7 ps alone and 745.0 ps flat on the base (``db_valid``), and
-784.6 ps alone and 793.8 ps flat on the ECO revision, whose spares hang branches on the reset's buffer tree; the
-minimum at FF is 256.8 ps alone (``iommu_req_valid``). The Interface (section Resets) gives the figures of each
+784.6 ps alone and 793.8 ps flat on the ECO revision, whose spares hung branches on the reset's buffer tree. On
+release 2.1's layout (run r28) it is 652.2 ps alone and 661.2 ps flat (``desc_valid``) on both revisions, 586.0 ps
+at most alone at the AXI and IOMMU outputs of the ECO revision, and the minimum at FF is 249.7 ps alone
+(``iommu_rsp_ready``). The Interface (section Resets) gives the figures of each
 output of release 1.2. With the arcs enabled, the block's own constraints
 would count each output's budget against the 943 ps of the reset ports and miss by up to 186 ps, which is why the
 delay is judged from the pin.
@@ -989,13 +996,14 @@ on the base's clock leaves and stand in the base's chains, so the clock tree and
 Its masks: the change is routed on M1 to M4 and their vias (V1 to V3) alone, and its sign-off configuration
 freezes the base layers, the placement, and M5, M6, M7 with V4, V5 and V6 against the base's routed layout, as
 well as the ports, pins, pin order, outline and clock tree. A stepping from the base therefore needs new masks for
-M1 to M4 and V1 to V3 only; the supply straps, the clock trunk and every wire above M4 are the base's. In run r25
-the patch took 60 spares (50 gates, 8 ``BUFx4`` and 2 flops) and routed 106 nets: 50 new nets, 39 base nets that
+M1 to M4 and V1 to V3 only; the supply straps, the clock trunk and every wire above M4 are the base's. In run r28
+the patch took 64 spares (54 gates, 8 ``BUFx4`` and 2 flops) and routed 104 nets: 51 new nets, 36 base nets that
 gained a branch to a new pin and kept their wiring, and 17 spare tie nets that lost the inputs that the patch took;
 no other net was freed or routed again. A base signal that a buffer tree carries on several nets is taken from the
-copy that reaches the spare first, by its driver's arrival and the wire to the spare. The branches load the base
-nets they join: the reset assertion of the ECO revision reads up to 49 ps later than the base's (section
-Resets), and its IOMMU outputs keep 33.1 ps of flat setup against the base's 84.8 ps.
+copy that reaches the spare first, by its driver's arrival and the wire to the spare, but not from a register's
+output or from a copy whose slack the branch could use up. The branches load the base nets they join: the reset
+assertion of the ECO revision reads up to 22 ps later than the base's at ``m_axi_rready`` and
+``iommu_rsp_ready`` alone, and at most 661.2 ps flat on either revision (section Resets).
 
 The top takes again the GDS, the netlist, the SPEF and the timing models of the revision it places. Pins, their
 shapes and the outline are those of release 1.2 on both revisions, and the LEF abstract is unchanged; the
@@ -1025,16 +1033,17 @@ its new flops joined chains 6 and 10, and the sign-off gave setup +35.4 ps at SS
 Open items
 ----------
 
-- The clock window is narrow on both revisions. In run r25 the latest sink is 0.4 ps under 350 ps and the
-  earliest port register 4.3 ps over 320 ps (release 1.2: 2.9 and 3.1 ps); the ECO revision keeps the base's tree.
-- The free spares that the change leaves reach every placeable point within 53.8 um of a complete free group,
-  against the plan's 45.9 um (run r25); a later change near the hit logic finds fewer spares within reach.
+- The clock window is narrow on both revisions. In run r28 the latest sink is 2.8 ps under 350 ps and the
+  earliest port register 4.0 ps over 320 ps (release 2.0: 0.4 and 4.3 ps); the ECO revision keeps the base's tree.
+- The ECO stage is sensitive to the base's layout: on release 2.1's base the rules of release 2.0 missed setup by
+  49.0 to 54.6 ps before the stage was changed (run r28).
 - The written functional SDC gives 0.35 ps less setup slack at the valid and ready inputs than the project's
   constraints on the same views (section Port budgets), a difference not traced.
-- The models read 5.55 ps and 5.16 ps pessimistic in hold at ``desc_credit_valid`` and ``iommu_rsp_valid`` at SS
-  (release 1.2's views), traced to constants in the hold tables that the layout tool writes at those pins
-  (+5.76/+6.08 and +5.14/+4.90 ps); they are kept as pessimism (section Timing models against flat timing).
-- Hold at FF keeps +7.4 ps in sign-off (run r28), above the goal of 6 ps by little, and the SRAM inputs' figure rests on
+- The models read up to 7.3 ps pessimistic in hold at SS at the inputs (``desc_ready``, ``iommu_rsp_data``) and
+  9.5 ps at TT (run r28). In release 1.2's views such pessimism was traced to constants in the hold tables that the
+  layout tool writes (+5.76/+6.08 and +5.14/+4.90 ps at ``desc_credit_valid`` and ``iommu_rsp_valid``); it is kept
+  as pessimism (section Timing models against flat timing) and was not traced again.
+- Hold at FF keeps +7.0 ps in sign-off (run r28), above the goal of 6 ps by little, and the SRAM inputs' figure rests on
   typical views. The context top holds it flat, but a top whose neighbours are clocked later than 350 ps after the
   pin at SS, or whose edge at the pin is slower, must judge hold into and out of the block in its own flat timing.
 - The block's constraints take the port budgets from a reference register's late arrival, about 26 ps after the

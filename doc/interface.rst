@@ -740,29 +740,29 @@ matching ready.
 
 The eight outputs fall through the asynchronous clear of the synchronizer and the reset gating, without a clock
 edge. The neighbours can rely on the assertion delays below, measured from the fall of ``rst_n`` at the pin to the
-fall of each output at the pin. The release is clean when ``rst_n`` rises from 126.8 ps after a rising edge of
-``clk`` at the pin until 11.7 ps before the next one at SS (from 108.3 ps after the edge at FF, where recovery
-leaves the whole period). A rise within the remaining window is still safe, because the second flop of the
+fall of each output at the pin. The release is clean when ``rst_n`` rises from 141.1 ps after a rising edge of
+``clk`` at the pin at SS (114.8 ps at FF) until the next edge, since recovery leaves the rest of the period at
+every corner. A rise within the remaining window is still safe, because the second flop of the
 synchronizer stays low at the edge that meets it, but the release may then come one edge later.
 
-.. list-table:: Assertion delay from ``rst_n`` to the outputs, block alone, both revisions (runs r23 and r24)
+.. list-table:: Assertion delay from ``rst_n`` to the outputs, block alone, both revisions (run r28)
    :header-rows: 1
 
    * - Output
      - Maximum at SS (ps)
      - Minimum at FF (ps)
    * - ``m_axi_arvalid``, ``m_axi_rready``
-     - 658.6
-     - 282.4
+     - 585.1
+     - 251.0
    * - ``iommu_req_valid``, ``iommu_rsp_ready``
-     - 622.3
-     - 262.0
+     - 586.0
+     - 249.7
    * - ``desc_valid``, ``db_valid``
-     - 725.3
-     - 309.8
+     - 652.2
+     - 294.2
    * - ``cfg_in_ready``, ``cfg_out_valid``
-     - 634.4
-     - 267.6
+     - 628.4
+     - 263.5
 
 The figures include the 5 % derates and the driving cell that the constraints give ``rst_n``. Every one lies within
 the 943 ps that the constraints give the reset ports. The paths are timed only with OpenSTA's preset and clear arcs
@@ -781,8 +781,8 @@ from 300 ps after a rising edge of ``clk`` at its pin until 400 ps before the ne
 rising edges of ``ref_clk`` at its own pin. Where the tester gives both clocks the same edges in shift, the two
 windows are one.
 
-.. list-table:: Window of ``scan_en``, timed on release 2.0's hand-off views of both revisions (run r25; the worse of
-   the two where they differ)
+.. list-table:: Window of ``scan_en``, timed on release 2.1's hand-off views of both revisions (run r28, the same on
+   both)
    :header-rows: 1
 
    * - Bound
@@ -792,27 +792,27 @@ windows are one.
      - Set by
    * - after the edge (hold)
      - ``clk``
-     - 269.1 ps
-     - 163.8 ps
+     - 264.3 ps
+     - 163.4 ps
      - the clock reaches the flops up to 375 ps after the pin at SS, with the 5 % derates,
        so a change soon after an edge reaches the scan enables before that edge does
    * - after the edge (hold)
      - ``ref_clk``
-     - -162.2 ps
-     - -97.8 ps
+     - -160.9 ps
+     - -100.9 ps
      - the one flop of chain 16, clocked 23 to 28 ps after the ``ref_clk`` pin at SS and long before a change of
-       ``scan_en`` reaches it, so the change may even start up to 162.2 ps ahead of the edge
+       ``scan_en`` reaches it, so the change may even start up to 160.9 ps ahead of the edge
    * - before the next edge (setup)
      - ``clk``
-     - 147.6 ps
-     - 86.5 ps
+     - 122.6 ps
+     - 72.7 ps
      - the flops and clock gates on ``clk``
    * - before the next edge (setup)
      - ``ref_clk``
-     - 319.0 ps
-     - 198.8 ps
+     - 318.6 ps
+     - 204.5 ps
      - the one flop of chain 16, whose clock arrives soon after its pin
 
 Both bounds include the 8 ps and 28 ps of uncertainty. Each flop and clock gate is timed against the edges of its
-own clock at that clock's pin, so the window holds whatever the phase of ``ref_clk`` against ``clk``. It leaves 30.9 ps
-of hold against ``clk`` and 81.0 ps of setup against ``ref_clk`` at SS (release 1.2: 40 and 85 ps).
+own clock at that clock's pin, so the window holds whatever the phase of ``ref_clk`` against ``clk``. It leaves 35.7 ps
+of hold against ``clk`` and 81.4 ps of setup against ``ref_clk`` at SS on both revisions (run r28).
