@@ -129,6 +129,7 @@ the NIC.
 - The Interface document states the fetch rules by bus address, the context's stamp and unused bits, when an
   IOMMU request holds its tag, what `IDLE` and `CONTROL.ENABLE` cover, a lowered `DB_THRESHOLD`, the credit input
   at the release edge and unlisted register bits.
+- Design review rows V1 to V5 record the cases.
 
 ### Changes in release 2.0
 
